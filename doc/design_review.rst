@@ -1,0 +1,93 @@
+==========================
+FESTOON-RSE Design Review
+==========================
+
+The architecture of FESTOON-RSE was checked by working concrete cases through it. Every fault that could be shown with a
+failing case is listed below with its fix and the run or check that covers it. High severity means wrong results, lost
+data or a stalled engine in normal use, medium means the same under a rarer condition, and low means a lost margin or a
+target missed by layout alone.
+
+=====  ================================================  ========  ==============================================  ====================
+ID     Failing case                                      Severity  Fix                                             Covered by
+=====  ================================================  ========  ==============================================  ====================
+R1     Ready inputs taken through pin registers. The     high      Data ports stay registered at the pins. Each    ready_random,
+       DSP raises cand_tready at edge e, the block sees            ready input drives its output-register load     signoff timing
+       it at e+1 and the DSP takes beat k twice, with              enables through one gate level, in 4.19 ns
+       cand_tlast a beat late. rt_ready, cfg_bready and            (retune) and 3.79 ns (candidates) in w.
+       cfg_rready repeat transfers the same way.
+R2     In shift the enable flops of the glitch-free mux  high      The scan_clk test mux follows the glitch-free   scan shift
+       are on chains. A pattern that loads 0 into both             mux. The enable flops stay on clk_w and clk_n,  simulation, signoff
+       closes both gates, clk_core stops and every core            off the chains, and are timed in shift.         timing
+       chain loses bits.
+R3     cand_tready low for three band times. Holding a   high      Retunes are never held and invalid frames       back_pressure
+       later retune breaks the 6-cycle target, and not             never write. A band whose map is not free is
+       holding it lets the first frame write over an               dropped whole and counted, so an unread map is
+       unread map or collide with a sorter read.                   never written.
+R4     A strong carrier loses about 16 frames of a       high      A dwell collects a set number of valid frames   gain_steps
+       32-frame dwell to gain steps and sums 8P, while             under a frame limit, each map keeps the count
+       a carrier 3 dB weaker in a clean dwell sums 12P             per dwell, and the sorter ranks count-
+       and ranks first.                                            normalized mean power.
+R5     60 um SRAM channels inside 40 um halos leave no   high      80 um channels with halos of at most 10 um on   floorplan check,
+       rows. Capture flops end up to 821 um from                   pin edges and 40 um elsewhere. Capture and      signoff timing
+       A_DOUT, 142 fF against its 64 fF limit.                     write-data registers line the whole pin edge.
+R6     Every retune makes the first eight frames         medium    Each map keeps a written flag per dwell,        masked, signoff gate
+       invalid, so a rule that the first frame writes              cleared at the claim. The first valid frame     simulation
+       never acts on a valid frame. The first valid                writes, later ones add, and unwritten dwells
+       frame adds onto old or power-up map data.                   are skipped.
+R7     32-bit frame powers summed into 32-bit words      medium    Frame power is rounded to 24 bits after gain    full_scale
+       wrap on the second frame of a strong carrier.               scaling. With at most 256 frames, 256 x (2^24
+                                                                   - 1) stays below 2^32.
+R8     rst_cfg_n asserts while a coefficient write       medium    The core copies address and data into clk_core  resets
+       holds its SRAM cycle. The holding registers                 registers and drives the memories only from
+       clear inside the setup window and the row gets              the copy (completed by R17).
+       mixed bits.
+R9     A dwell value of 0 in the eighth entry writes no  medium    The dwell field codes 1 to 256 valid frames as  list_extremes
+       point and never tags the band end. The maps stop            value + 1.
+       swapping and no more lists come out.
+R10    Rise and fall delays of the mux cells differ by   medium    Phases are compared with the steady W phase     switch simulation
+       about 0.1 ns, so the steady W low phase is about            through the same path in the same run. Mux
+       3.97 ns, under a fixed 4.069 ns bar with no                 cells are matched within 50 ps and the
+       switch at all.                                              distortion is reported.
+R11    One read register shared by both maps puts a 2:1  low       Each map has its own capture registers at its   signoff timing,
+       mux after A_DOUT and leaves about 0.55 ns, less             pins and the mux follows them. The tree holds   clock script
+       than the 0.6 ns skew.                                       each SRAM within 0.3 ns of its capture
+                                                                   registers.
+R12    A 2,070 x 1,218 um core with 17.5 um margins      low       The die is set at 1.7:1 and the core is         floorplan check
+       gives a 1.680:1 die.                                        derived inside it, recomputed from the first
+                                                                   synthesis.
+R13    A dwell asking for 2 valid frames ends after 4 x  high      The limit is 8 + SETTLE_FRAMES + 4 x (dwell +   workload, late_ready
+       2 = 8 frames, all invalid after the retune. With            1) frames counted from acceptance. Frames that
+       24 frames of LO settling, dwells of up to 7                 end before acceptance are invalid and do not
+       frames return nothing. The limit also runs while            count, so a dwell never ends with its retune
+       rt_ready is low, so a dwell can expire before               pending (Specification, section 4.3).
+       acceptance and the next command would replace
+       rt_data under rt_valid.
+R14    The eighth dwell reaches its limit while          high      A map becomes FULL when the last bin of the     masked,
+       dfe_settle is high. Its last frame is invalid               end-of-band frame passes the map unit, valid    back_pressure
+       and never written, so the map is never handed to            or not. The end tag of a dropped band is
+       the sorter and every later band that needs it is            ignored (Specification, section 4.5).
+       dropped. A dropped band's end tag could also
+       hand over an unread map.
+R15    Bands 0 to 3 queue while cand_tready is low and   high      Every candidate word carries the 5-bit group    back_pressure,
+       band 4 is dropped. The DSP takes band 5 for band            and a 16-bit band sequence number, and an       masked
+       4 and assigns its powers to the wrong LO. The               empty list is one marked word (Interface
+       4-bit band field cannot tell 32 groups apart,               Specification, section 4).
+       and an empty list sent as nothing shifts the
+       stream the same way.
+R16    rst_core_n falls 1 ns after a read edge. The mux  medium    A core reset makes all SRAM contents            resets, registers
+       gates close and the SRAMs see a 1 ns clock pulse            undefined. It clears MEM_LOADED, and START is
+       while address and enable change asynchronously,             refused until the coefficients and the list
+       which can damage coefficients or list entries.              are reloaded (Specification, section 7.2).
+       RTL models and static timing do not show it.
+R17    rst_cfg_n falls at the edge at which the core     medium    A copied write waits 3 clk_core cycles and is   resets (old or new
+       copies a coefficient write. The source registers            discarded if rst_cfg_n asserted after the copy  word), uneven
+       clear unevenly, the copy holds a wrong row or               (Specification, section 7.3).                   clearing pending
+       partly cleared data, and the write completes in
+       a free cycle before the synchronized reset
+       arrives.
+R18    Software switches from W to N mid-scan after the  medium    STOP discards the filling band at once by       mode_switch
+       DFE has stopped. Dwells, limits and the FFT                 flipping the epoch, so IDLE is reached without
+       advance only with samples, so the engine never              samples. The order is STOP, DFE off, IDLE,
+       becomes idle and clk_core stays on clk_w.                   MODE, ACTIVE_MODE, DFE on (Specification,
+                                                                   section 4.6).
+=====  ================================================  ========  ==============================================  ====================

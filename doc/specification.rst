@@ -1,0 +1,783 @@
+=====================================================
+FESTOON-RSE Multiband RSSI Scan Engine Specification
+=====================================================
+
+1 Function
+==========
+
+FESTOON-RSE is the scan path of a drive-test network scanner. It takes complex samples from the digital front end (DFE),
+splits them into 64 channels with a polyphase filter bank and a 64-point FFT, and accumulates the power of every channel
+into a 512-point raster map per band. At the end of each band it ranks the strongest raster points and streams them to the
+measurement DSP. A scheduler walks a channel list and sends an LO retune command between dwells.
+
+The block is one flat level, ``festoon_rse``, in IHP SG13G2. It holds about 33,000 standard cells and nine single-port SRAM
+macros and runs at 122.88 MHz at the slow corner (1.08 V, 125 C). Samples arrive with no back-pressure, one every 4 core
+cycles in wideband mode (W) and one every 8 in narrowband mode (N). Every unit accepts a sample every 4 cycles, so N uses
+the same datapath at a lower rate. Ports, registers and transfer rules are given in the Interface Specification.
+
+The main figures of the block are listed below.
+
+=============================  ==============================================================
+Parameter                      Value
+=============================  ==============================================================
+Core clock, W / N              122.88 MHz (clk_w) / 102.4 MHz (clk_n)
+Sample rate, W / N             30.72 MSPS / 12.8 MSPS, one sample per 4 / 8 core cycles
+Channelizer                    64 branches, 8 taps each, 16-bit coefficients
+Frame                          64 samples, 2.083 us in W, 5.0 us in N
+Raster map                     512 points per band (8 dwells of 64 bins), two maps
+Dwell                          1 to 256 valid frames
+Candidate list                 ``SORT_DEPTH`` entries per band, 16 by default, 8 to 32
+Channel list                   256 entries, up to 32 bands (groups)
+Register port                  AXI4-Lite, 32-bit data, 12-bit address, 61.44 MHz
+Memories                       nine single-port SRAMs, 0.533 mm2
+=============================  ==============================================================
+
+``SORT_DEPTH`` is the only parameter of ``festoon_rse``. It is set after the first synthesis, within 8 to 32, to bring the
+cell count nearest 33,000. Nothing else is padded or cut to reach the count.
+
+2 Units and Pipeline
+====================
+
+2.1 Units
+---------
+
+The units are listed below in data-flow order. Cell estimates count a scan flop as one cell.
+
+====================  ==========================================================  ======================  ============
+Module                Function                                                    Storage                 Cells (est.)
+====================  ==========================================================  ======================  ============
+``dfe_input``         Pin registers for sample, gain and settle, sample count     36 flops                300
+``channelizer``       8-tap polyphase branches, 224-bit history row per sample    4 + 2 x 64x64 SRAM      12,500
+``fft64``             64-point radix-2^2 single-path delay feedback FFT           63 complex words        10,000
+``power_unit``        I^2 + Q^2, gain table, rounding to 24 bits                  64 x 16-bit flops       4,000
+``raster_map``        Accumulation into 32-bit sums, ping-pong, dwell flags       2 x 512x32 SRAM         600
+``sorter``            Mean power, top-N insertion at one entry per cycle          N x 41 bits             4,500 (N = 16)
+``candidate_out``     List buffer, 64-bit AXI4-Stream                             N x 41 bits             1,500
+``scheduler``         Channel list, dwell counting, retunes, frame tags           256x48 SRAM             800
+``config_regs``       AXI4-Lite slave, ID and interrupt registers (clk_cfg)       about 150 flops         1,200
+``config_bridge``     Handshake between clk_cfg and clk_core, event crossings     about 150 flops         400
+Clocking, wrappers    Clock muxes, synchronizers, clock gate and SRAM wrappers                            200
+Total                                                                                                     36,000
+====================  ==========================================================  ======================  ============
+
+2.2 Pipeline
+------------
+
+Every sample passes the units in the order of the table above. The FFT bins leave in bit-reversed order and each carries its
+bin index, which forms the map address, so no reorder buffer is needed. The FFT delay lines are flops. The latencies are
+given below in clk_core cycles. Entries marked TBD are fixed by the RTL and are entered here at RTL freeze. No check in the
+testbench depends on them.
+
+=====================================  ============================================================================
+Stage                                  Latency
+=====================================  ============================================================================
+Pins to ``s_valid`` (``dfe_input``)    1 cycle, the pin register
+``s_valid`` to ``c_valid``             3 or more cycles, exact value **TBD**
+(``channelizer``)
+``fft64``                              The bins of a frame leave one per sample slot while the next frame enters,
+                                       the last after the next 64 samples, plus **TBD** pipeline cycles
+``power_unit``                         **TBD** cycles
+``raster_map``                         **TBD** cycles from ``p_valid`` to the map write
+``sorter``                             512 cycles for the map at one entry per cycle, plus **TBD** pipeline cycles
+``candidate_out``                      **TBD** cycles from the list copy to the first ``cand_tvalid``
+Dwell's last sample to ``rt_valid``    4 cycles (input register, dwell compare, issue, output register), limit 6
+=====================================  ============================================================================
+
+Every datapath register that loads once per sample slot sits behind a ``clock_gate`` instance whose test enable is
+``scan_en``, so in W the pipeline toggles one cycle in four.
+
+2.3 Timing inside the sample slot
+---------------------------------
+
+The frame tag is attached by the scheduler as a ``tag_valid`` pulse 1 or 2 cycles after the ``s_valid`` of the frame's
+branch-63 sample. The channelizer takes at least 3 cycles from ``s_valid`` to ``c_valid``, so the tag reaches ``fft64``
+before the index-63 input of its frame. The scheduler raises ``retune_pending`` within 2 cycles after the ``s_valid`` of a
+dwell's last sample. ``dfe_input`` registers ``retune_pending`` at the same edge as the pin registers and passes it on as
+``s_pending``, so the scheduler sees for every sample whether the retune was accepted at an earlier edge.
+
+2.4 Module boundaries
+---------------------
+
+Every clk_core module starts its port list with ``clk``, ``rst_n`` and ``scan_en`` (``clk`` is clk_core, ``rst_n`` the
+synchronized core reset). The outputs of each unit are listed below. Each unit takes the outputs of the unit before it,
+and the scheduler, ``channelizer`` and ``power_unit`` are also core bus targets.
+
+=================  ===================================================================================================
+Module             Outputs
+=================  ===================================================================================================
+``dfe_input``      ``s_valid``, ``s_i[13:0]``, ``s_q[13:0]``, ``s_gain[5:0]``, ``s_settle``, ``s_branch[5:0]``,
+                   ``s_pending`` (from the pins and ``retune_pending``)
+``scheduler``      ``retune_pending``, ``tag_valid``, ``tag[14:0]``, ``rt_*``, ``claim_valid``, ``claim_map``,
+                   ``claim_group[4:0]``, ``claim_seq[15:0]``, ``discard``, ``epoch``, ``mode_select``,
+                   ``ev_band_dropped``, ``ev_dwell_short``, ``ev_scan_done``, ``ev_mode_switched`` (also takes
+                   ``map_free[1:0]``, ``datapath_busy`` and ``sort_cycles[15:0]``)
+``channelizer``    ``c_valid``, ``c_re[15:0]``, ``c_im[15:0]``, ``c_index[5:0]`` (COEF window, ``bus_addr[9:2]``
+                   selects row and word)
+``fft64``          ``f_valid``, ``f_re[15:0]``, ``f_im[15:0]``, ``f_bin[5:0]`` (natural index k), ``f_last``,
+                   ``f_tag[14:0]`` (constant over the frame's 64 bins)
+``power_unit``     ``p_valid``, ``p_power[23:0]``, ``p_bin[5:0]``, ``p_last``, ``p_tag[14:0]`` (GAIN window)
+``raster_map``     ``map_free[1:0]``, ``map_busy``, and for the sorter the read data, counts, written and short flags
+                   of the map being sorted
+``sorter``         list to ``candidate_out`` (valid and ready), ``sort_busy``, ``sort_cycles[15:0]``
+``candidate_out``  ``cand_*`` pins, ``ev_list_ready``
+``config_regs``    ``cfg_*`` outputs, requests to the bridge (clk_cfg)
+``config_bridge``  core bus to the addressed target, event toggles to clk_cfg
+=================  ===================================================================================================
+
+``map_busy`` is high while any map is not FREE, and ``sort_busy`` while a map is SORTING or the sorter holds an uncopied
+list. The top level ORs them into ``datapath_busy``. Event outputs are one-cycle pulses. The SRAMs, clock gates and
+synchronizers are used only through the wrappers ``sram_64x64``, ``sram_512x32``, ``sram_256x48``, ``clock_gate``
+(``CLK``, ``GATE``, ``SCE``, ``GCLK`` around ``sg13g2_slgcp_1``), ``synchronizer`` (two flops), ``reset_sync`` and
+``clock_mux``.
+
+The frame tag is 15 bits wide and has the layout below.
+
+========  ==========  ===================================================================
+Bits      Field       Meaning
+========  ==========  ===================================================================
+[0]       valid       frame is valid (section 4.3)
+[3:1]     dwell       dwell 0 to 7 within the band
+[4]       map         map claimed by the band
+[5]       band_end    frame ends dwell 7 of the band
+[6]       short       frame ends its dwell short
+[7]       drop        band is dropped
+[13:8]    gain        gain code of the frame's last sample
+[14]      epoch       epoch at the frame's last sample
+========  ==========  ===================================================================
+
+A frame is written into a map only if valid is 1, drop is 0 and epoch equals the current epoch. The group (5 bits) and the
+band sequence number (16 bits) travel with the map claim and are stored with the list.
+
+The core bus connects the bridge to three targets (``channelizer`` for COEF, ``power_unit`` for GAIN, ``scheduler`` for
+the core registers and LIST). The bridge decodes the address and raises only the addressed target's ``bus_valid``, which is
+held until the target answers. With it come ``bus_write``, ``bus_addr[11:0]`` (the register port's byte address) and
+``bus_wdata[31:0]``. The target completes the access with a one-cycle ``bus_ready`` pulse and returns ``bus_rdata[31:0]``
+with it for a read.
+
+3 Sample Path Numerics
+======================
+
+The numerics below are bit-exact. The reference model and the RTL must agree on every bit. Shifts to the right are
+arithmetic (floor), and ``sat16`` clamps to [-32768, 32767].
+
+3.1 Samples and frames
+----------------------
+
+A sample is x = I + jQ with 14-bit two's complement components (Interface Specification, section 2). The index n counts the
+samples accepted since the end of the last core reset, starting at 0. The sample's branch is b = n mod 64 and its frame f =
+floor(n / 64), so a frame's last sample has b = 63.
+
+3.2 Channelizer
+---------------
+
+Each branch b keeps a history row of eight taps r[0..7], 28 bits each as {Q, I}. The row is stored at address b of the four
+history macros as shown below, with bits [63:56] written 0.
+
+====================  ===============  ===============
+Macro                 Bits [27:0]      Bits [55:28]
+====================  ===============  ===============
+``u_history[j]``      tap 2j           tap 2j+1
+====================  ===============  ===============
+
+On every sample x of branch b the new row is r'[0] = x and r'[k] = r[k-1] for k = 1..7 (r[7] is dropped), and it is written
+back to address b. The products use the new row. For I and Q separately,
+
+    acc = sum over k = 0..7 of c[b][k] * r'[k]      (exact, 33-bit signed)
+
+    y = sat16((acc + 2^12) >> 13)
+
+Coefficients c[b][k] are 16-bit two's complement. ``u_coefficient[0]`` holds taps 0 to 3 of branch b at address b, with tap
+k in bits [16k+15:16k]. ``u_coefficient[1]`` holds taps 4 to 7, with tap k in bits [16(k-4)+15:16(k-4)].
+
+3.3 FFT
+-------
+
+The input frame y[0..63] is the branch outputs of branches 0 to 63 of one frame, in that order, 16-bit signed. The FFT is
+defined by the vector algorithm below, and the streaming RTL must give exactly the same numbers. The algorithm runs three
+radix-2^2 pairs p = 0, 1, 2 with block size M = 64 / 4^p (64, 16, 4) and Q = M / 4, on every block of M consecutive elements
+of v. Additions are complex, per component, and every ``>> 1`` is a floor.
+
+::
+
+    BF2I    for i in 0 .. M/2-1:
+                a = v[i];  b = v[i+M/2]
+                v[i] = (a + b) >> 1;  v[i+M/2] = (a - b) >> 1
+
+    BF2II   for h in {0, M/2}, for i in 0 .. Q-1:
+                a = v[h+i];  b = v[h+i+Q]
+                if h == M/2:  b = -j*b, that is (b.re, b.im) -> (b.im, -b.re), in 17 bits
+                v[h+i] = (a + b) >> 1;  v[h+i+Q] = (a - b) >> 1
+
+    twiddle (p = 0 and p = 1 only)
+            for i in 0 .. M-1:
+                q = i div Q;  t = i mod Q;  k1 = q >> 1;  k2 = q & 1
+                e = t * (k1 + 2*k2) * (64 / M)
+                v[i] = cmul(v[i], W[e])
+
+The twiddle table and the complex multiply are
+
+    W[e] = (floor(32767 cos(2 pi e / 64) + 0.5), floor(-32767 sin(2 pi e / 64) + 0.5)),  e = 0..63
+
+    cmul((xr, xi), (wr, wi)) = (sat16((xr wr - xi wi) >> 15), sat16((xr wi + xi wr) >> 15))
+
+The output is v[m] for m = 0..63 in that order, and v[m] is bin k = bitrev6(m) of the frame. Bins leave in this bit-reversed
+order, each with its index k. Each of the six butterfly stages halves its result, so a bin is the DFT of the frame divided
+by 64 and cannot overflow 16 bits.
+
+3.4 Power
+---------
+
+The raw power of a bin is P_raw = re^2 + im^2, unsigned and at most 2^31. G is the gain table entry of the frame's gain code
+(16-bit unsigned, 0x4000 is 1.0). The frame power is
+
+    P = min((P_raw * G + 2^21) >> 22, 2^24 - 1)
+
+which is 24 bits unsigned. With G = 0x4000 a full-scale bin gives 2^23, so the table can raise a bin by 3 dB before P clips.
+
+3.5 Raster map
+--------------
+
+A bin k of dwell d (0 to 7 within the band) belongs to raster point d * 64 + k (9 bits). For every dwell each map keeps a
+written flag, a valid-frame count (1 to 256, kept as count - 1 in 8 bits beside the flag) and a short flag. When a band
+claims a map, all eight written flags, counts and short flags of that map are cleared.
+
+A valid frame of dwell d writes every bin. If written[d] is 0 the map word becomes P, otherwise it becomes word + P in 32
+bits. After the frame's last bin written[d] is set and count[d] increments. The short flag of a dwell is taken from the tag
+of its last frame. So a map is never cleared, and a word is never read before the first valid frame of its dwell has
+written it. The maps are read and written only by the datapath and are not visible on the register port.
+
+3.6 Sorter
+----------
+
+The sorter reads the map in point order 0 to 511 at one entry per clock cycle. Entries of dwells with written = 0 are read
+but not inserted. Every other entry is ranked by its mean power
+
+    m = (sum * R[c]) >> 24,   R[c] = floor(2^24 / c)   (25-bit table, c = 1..256 valid frames)
+
+The list holds ``SORT_DEPTH`` entries ranked by m, largest first. An entry is inserted below every entry whose m is greater
+than or equal to its own, so the earlier point wins a tie. The result equals sorting all inserted entries by m descending
+and then by point ascending and keeping the first ``SORT_DEPTH``. A written dwell gives 64 entries, so a list is either full
+or empty. A stored entry holds m (24 bits), the point (9) and count - 1 (8), 41 bits, and the short flag of the entry's
+dwell. The RTL may store that flag with the entry or look it up by dwell at the copy.
+
+3.7 Word widths
+---------------
+
+The widths above are derived from the worst cases listed below.
+
+=======================  ======================================================================  ==========
+Quantity                 Worst case                                                              Width
+=======================  ======================================================================  ==========
+Channelizer acc          8 x 2^15 x 2^13 = 2^31, plus the rounding constant                      33 signed
+BF2II -j rotation        -(-32768) = 32768                                                       17 signed
+P_raw                    2 x 2^30 = 2^31                                                         32 unsigned
+P_raw * G                2^31 x (2^16 - 1) < 2^47                                                47 unsigned
+Map sum                  256 x (2^24 - 1) = 4,294,967,040 < 2^32 = 4,294,967,296                 32 unsigned
+Mean power m             sum <= c (2^24 - 1), so sum * R[c] >> 24 <= 2^24 - 1                    24 unsigned
+R[1]                     2^24                                                                    25 unsigned
+=======================  ======================================================================  ==========
+
+The map sum keeps 256 LSB of headroom at the longest dwell and full scale, so it never wraps.
+
+4 Scheduler
+===========
+
+4.1 Channel list and bands
+--------------------------
+
+The channel list holds up to 256 entries (format in the Interface Specification, section 7). The list length is
+L = LIST_LAST + 1 (1 to 256) and the number of groups is G = ceil(L / 8). Band (group) g uses entry (8g + d) mod L for its
+dwell d = 0..7. For example, with L = 12 band 1 uses entries 8 to 11 and then 0 to 3, and with L = 1 every dwell uses
+entry 0. A scan walks groups 0 to G - 1 and then ends (single pass) or wraps to group 0 (CTRL.CONTINUOUS = 1). CONTINUOUS
+is read when the last dwell of group G - 1 ends.
+
+4.2 START and retunes
+---------------------
+
+START is accepted only when MEM_LOADED is 1, BUSY is 0 and no mode switch is pending. Otherwise STATUS.START_ERROR is set
+and nothing else happens. An accepted START sets BUSY, clears DROPPED, SHORT and BAND_COUNT, sets the band sequence number
+to 0 and begins dwell 0 of group 0. Its retune is issued at once, and ``rt_valid`` rises within 6 cycles of the START write
+reaching the core.
+
+A dwell begins when its retune is issued. Every later retune is issued when the previous dwell's last sample arrives.
+``rt_valid`` then rises at most 6 clk_core cycles after the rising edge at which that sample was presented, and the design
+does it in 4. The next entry is prefetched at the previous retune. A retune is never held back, neither by back-pressure on
+the candidate stream nor by a dropped band. The retune is accepted at the rising edge at which ``rt_valid`` and
+``rt_ready`` are both high (Interface Specification, section 3).
+
+4.3 Frame validity and dwell end
+--------------------------------
+
+The scheduler decides at the input whether a frame is valid and where a dwell ends. The rule below is applied to every
+sample while BUSY that belongs to the current dwell, that is every sample after the dwell began up to its last.
+``valid_count`` and ``frames_after_accept`` are 0 when the dwell begins, and ``run`` counts the current clean run (0 to
+512).
+
+::
+
+    if first sample of the dwell:   run = 0
+    if dfe_settle:                  run = 0
+    elif run == 0 or gain != gain of the previous sample:
+                                    run = 1
+    else:                           run = min(run + 1, 512)
+
+    at the frame's last sample (b = 63):
+        pending     = retune of this dwell not accepted at an edge before the edge of this sample
+        frame_valid = run >= 512 and not pending
+        if pending:      run = 0
+        else:            frames_after_accept += 1
+        if frame_valid:  valid_count += 1
+        limit = 8 + SETTLE_FRAMES + 4 * (dwell + 1)
+        if valid_count == dwell + 1:            the dwell ends (normal)
+        elif frames_after_accept == limit:      the dwell ends short (SHORT += 1, DWELL_SHORT event)
+
+The pending test compares against edges strictly before the sample's own edge. A frame that ends while the retune is pending
+is invalid and restarts the clean run, so the first frame that can be valid is the eighth that ends after acceptance. A
+dwell of D valid frames therefore needs at least 7 + D frames, which is always below its limit, and a dwell never ends while
+its retune is pending. The limit counts only frames after acceptance, so a late ``rt_ready`` cannot expire a dwell.
+SETTLE_FRAMES covers the LO and AGC settling time. For example, 50 us of settling in W is 24 frames, and SETTLE_FRAMES = 24
+lets every dwell still collect its frames.
+
+Samples that arrive while the scheduler is not BUSY, and every frame that ends while it is not BUSY, are invalid. The first
+sample of the first dwell is the first sample after the START reaches the core. Frames that end before that dwell has had
+512 clean samples are invalid anyway.
+
+The tag of each frame (section 2.4) is attached at its last sample. band_end marks the frame that ends dwell 7, short marks
+a frame that ends its dwell short, and the group and band sequence number of the band go with the map claim.
+
+4.4 Map claim and dropped bands
+-------------------------------
+
+When dwell 0 of a band begins (its retune is issued), the scheduler claims the map other than the one claimed last. If that
+map is not FREE the band is dropped. DROPPED increments, a BAND_DROPPED event is raised, every frame of the band is tagged
+drop and is never written, and its band_end is ignored. The claim does not move, so the next band tries the same map.
+Otherwise the map becomes FILLING at once and its flags are cleared. Band sequence numbers count every band since START,
+dropped ones included, and BAND_COUNT holds the count so far.
+
+4.5 Map states and idle
+-----------------------
+
+Each map moves through the states below.
+
+==========  =================================================================================================
+State       Entered when
+==========  =================================================================================================
+FREE        after reset, when the sorter has read entry 511, or when STOP discards the band that fills it
+FILLING     a band claims the map
+FULL        the last bin of the band_end frame has passed ``raster_map``, whether that frame was valid or not
+SORTING     the sorter starts reading the map
+==========  =================================================================================================
+
+The sorter starts a FULL map only when its own previous list has been copied to ``candidate_out`` or it holds none. If both
+maps are FULL the older goes first. The copy to ``candidate_out`` waits while ``candidate_out`` still holds an undrained
+list.
+
+The engine is IDLE when it is not BUSY, no map is FILLING, FULL or SORTING, the sorter holds no uncopied list and no retune
+waits on ``rt_valid``. ``candidate_out`` may still hold a list.
+
+4.6 STOP, single pass and mode changes
+--------------------------------------
+
+CTRL.STOP ends the scan at once and clears BUSY. A retune already on ``rt_valid`` stays until accepted, and nothing more is
+issued. The band whose map is FILLING is discarded, its map returns to FREE and its frames in flight are ignored, because
+STOP flips the epoch. Bands already handed to the sorter complete normally. STOP needs no further samples to reach IDLE,
+only the acceptance of a retune still on ``rt_valid``. A STOP while not BUSY still discards a band whose map is FILLING,
+and otherwise has no effect.
+
+A single pass ends after the last dwell of the last group. BUSY then clears and no more retunes are issued. The last band
+completes only when its last frame leaves the FFT, which needs the next 64 samples and the pipeline, so the DFE must keep
+running until IDLE.
+
+The clock source changes only while IDLE (section 6.3). Software changes the mode in this order: STOP, stop the DFE, wait
+for STATUS.IDLE, write MODE, wait for STATUS.ACTIVE_MODE to show the new mode, start the DFE in the new mode. After a single
+pass the STOP is left out and the DFE keeps running until IDLE.
+
+4.7 Band time and sorting margin
+--------------------------------
+
+A band needs at least 64 frames (eight dwells of at least 8 frames), which is 4,096 samples or 16,384 clk_core cycles in W.
+The map of band b is claimed again when band b + 2 begins, a whole band b + 1 later. The sorter needs 512 cycles plus its
+pipeline and a copy of ``SORT_DEPTH`` words, so with ``cand_tready`` high it frees the map in less than a tenth of the
+shortest band and no band is dropped. A band is dropped only when the DSP holds back the candidate stream for about a band
+time or more.
+
+5 Memories
+==========
+
+The nine macros are the kit's single-port SRAMs. Their use and read times at the slow corner are listed below.
+
+=======================  ===============================  ================================  ===============  ============
+Instance                 Macro                            Contents                          Size (um)        Read (ns)
+=======================  ===============================  ================================  ===============  ============
+``u_history[0..3]``      RM_IHPSG13_1P_64x64_c2_bm_bist   branch history, taps 2j, 2j+1     784.48 x 64.36   5.15 to 5.46
+``u_coefficient[0..1]``  RM_IHPSG13_1P_64x64_c2_bm_bist   coefficients, taps 0 to 3 and     784.48 x 64.36   5.15 to 5.46
+                                                          4 to 7
+``u_map[0..1]``          RM_IHPSG13_1P_512x32_c2_bm_bist  raster map sums, ping-pong        416.64 x 191.34  6.38 to 6.69
+``u_channel_list``       RM_IHPSG13_1P_256x48_c2_bm_bist  channel list entries              596.48 x 118.78  5.26 to 5.57
+=======================  ===============================  ================================  ===============  ============
+
+The wrappers ``sram_64x64``, ``sram_512x32`` and ``sram_256x48`` tie ``A_DLY`` to 1 and the BIST inputs to 0, drive
+``A_BM`` from a mask port, and drive ``A_MEN`` with the enable AND NOT ``scan_en``, so scan shift never writes a memory.
+
+In every sample slot the history macros take one read and one write, the coefficient macros one read and each map one
+read-modify-write per bin. The channel list is read once per dwell. Register port accesses to the coefficient and
+channel-list macros take a cycle in which the datapath does not use that macro, and the datapath has priority.
+
+The 512x32 read is the longest. With the 5% late derate it takes 7.02 ns of the 8.138 ns W period. After the 0.245 ns
+setup uncertainty 0.87 ns remain, and the capture flop's setup time (0.2 to 0.35 ns at the slow corner) leaves about 0.6 ns.
+Every SRAM output is therefore captured by its own register at the macro's pins with no logic in front, and any selection
+between the two maps follows these registers. The clock tree holds each SRAM within 0.3 ns of its capture registers. The
+64x64 and 256x48 reads leave 2.2 ns and 2.0 ns before setup.
+
+Contents after a core reset are undefined in every macro (section 7.2). The maps need no initialization because of the
+written flags, while the coefficients and the channel list must be reloaded.
+
+6 Clocks and Modes
+==================
+
+6.1 Clocks
+----------
+
+The clocks are listed below. Periods are rounded down, so no constraint is easier than the true frequency, and the setup
+uncertainty is 3% of the period. The hold uncertainty is 0.050 ns on every clock, and the derate is 5% early and late on
+cells and nets.
+
+============  ======================================================  ===========  ===========  ===============
+Clock         Source                                                  Period (ns)  Setup unc.   Modes
+============  ======================================================  ===========  ===========  ===============
+``clk_w``     port, 122.88 MHz                                        8.138        0.245        w, n, shift
+``clk_n``     port, 102.4 MHz, asynchronous to clk_w                  9.765        0.293        w, n, shift
+``clk_core``  glitch-free mux output, clk_w in w, clk_n in n          8.138/9.765  0.245/0.293  w, n
+``clk_cfg``   port, 61.44 MHz, divided by 2 from clk_w in the chip    16.276       0.489        w, n
+``scan_clk``  port, 25 MHz                                            40.000       1.200        shift
+============  ======================================================  ===========  ===========  ===============
+
+The clock structure is shown below. Both trees start at north-edge pins.
+
+::
+
+    clk_w  --+
+             +-> glitch-free mux -> test mux (scan_clk) -> clk_core root -> trunk -> H-tree -> core flops, SRAMs
+    clk_n  --+
+    clk_cfg  ---------------------> test mux (scan_clk) -> clk_cfg root  -> configuration flops
+
+``clock_mux`` holds the glitch-free mux and both test muxes (``sg13g2_mux2_2``), which select ``scan_clk`` while
+``test_mode`` is 1. The test mux follows the glitch-free mux, so scan data can never gate clk_core.
+
+6.2 Modes
+---------
+
+The three timing modes share one layout and one clock tree. They are defined below.
+
+=========  =============  ===========  ===============  ===========================================================
+Mode       ``test_mode``  ``scan_en``  Mux select       Notes
+=========  =============  ===========  ===============  ===========================================================
+w          0              0            0 (clk_w)        clk_cfg is a generated divide-by-2 of clk_w at its port
+n          0              0            1 (clk_n)        clk_cfg is asynchronous to clk_core
+shift      1              1            any              scan_clk on every scan flop, clk_w and clk_n still defined
+=========  =============  ===========  ===============  ===========================================================
+
+6.3 Glitch-free mux and switching
+---------------------------------
+
+Each source has a two-flop enable synchronizer on its own clock (rising-edge flops, reset asynchronously by rst_core_n
+through ``reset_sync`` on clk_w and on clk_n). The synchronizer output drives the GATE of an ``sg13g2_lgcp_1`` integrated
+clock gate on that source. Its latch is transparent while the clock is low, so the enable changes only in the low phase.
+Each source's enable is its select term AND NOT the other source's synchronized enable, and the two gated clocks are ORed
+by one ``sg13g2_or2`` cell. After reset clk_w is selected with en_w = 1 and en_n = 0. The kit cells of the mux are
+instantiated directly and are matched, so their rise and fall delays differ by less than 50 ps. The four enable flops are
+the only non-scan flops of the block.
+
+The select is the core register ``mode_select``. A MODE write stores the request at once, and ``mode_select`` takes the
+request only while the engine is IDLE (section 4.5). STATUS.SWITCH_PENDING shows that the request differs from
+``mode_select``, and a MODE_SWITCHED event is raised when ``mode_select`` changes. Both source clocks must run during a
+switch.
+
+The switch target is measured at the clk_core root in a simulation of the final netlist with delays from the layout,
+switching W to N to W at several phase offsets. Every high and low phase around the switches must be at least as long as
+the shortest clk_core phase in steady W in the same run, which is clk_w's phase (4.069 ns nominal) after the fixed duty
+distortion of the path. The distortion is reported.
+
+6.4 Clock tree
+--------------
+
+The mux cells sit side by side at the middle of the north edge, mirrored, with the clk_w and clk_n pins adjacent, so W and
+N insertion delays differ only by the matched source branches. The insertion delay budget at the slow corner is listed
+below.
+
+====================================================================  ===========
+Segment                                                               Delay (ns)
+====================================================================  ===========
+Glitch-free mux                                                       0.35
+Test mux                                                              0.15
+Trunk from the north edge to the die centre (Metal4 and Metal5,       0.45
+double width and double spacing)
+H-tree to the leaves                                                  1.40
+Total                                                                 2.35
+====================================================================  ===========
+
+The total leaves 0.35 ns below the 2.7 ns target. The skew target is 0.6 ns in each functional mode. The clk_cfg tree is
+given the same insertion delay as clk_core within 0.3 ns, because the two are timed synchronously in w and the crossing
+paths would otherwise need hold buffers.
+
+6.5 Clock domain crossings
+--------------------------
+
+clk_cfg and clk_core exchange only handshakes. A request and an acknowledge toggle each cross through a two-flop
+synchronizer, and address and data are held stable while the request is open. Core events cross to clk_cfg as toggles
+through two-flop synchronizers. In w these paths are timed as synchronous paths. In n each crossing carries
+``set_max_delay -ignore_clock_latency`` of one destination period, to bound the held data against the synchronizer delay,
+and ``set_false_path -hold``, because the two clocks have no fixed phase.
+
+7 Resets
+========
+
+7.1 Reset domains
+-----------------
+
+Both resets are active low, assert asynchronously and are released through ``reset_sync`` (two flops) in every clock domain
+that uses them. In test mode ``reset_sync`` passes the pin straight through, so the tester controls the reset. What each
+reset clears is listed below. What the ports do during and after each reset is given in the Interface Specification,
+section 8.
+
+==============  ==============================================================================================
+Reset           Clears
+==============  ==============================================================================================
+``rst_core_n``  every clk_core flop, the four enable flops of the glitch-free mux (through ``reset_sync`` on
+                clk_w and clk_n), the core half of the configuration bridge, and the clk_cfg flag
+                ``core_in_reset`` (through a clk_cfg ``reset_sync``)
+``rst_cfg_n``   every clk_cfg flop and, through a clk_core ``reset_sync``, the core half of the configuration bridge
+==============  ==============================================================================================
+
+7.2 Core reset and the memories
+-------------------------------
+
+A core reset leaves the contents of all nine SRAMs undefined. The reset can close the mux's clock gates while clk_core is
+high, so the macros may see a short clock pulse, and their address and enable registers change asynchronously inside the
+macro's setup and hold window. Static timing does not check this, and the RTL memory models keep their contents. The core
+reset therefore clears CTRL.MEM_LOADED, and START is refused until software has reloaded the coefficients and the channel
+list and set MEM_LOADED again. The gain table is made of flops and resets to 0x4000 in every entry.
+
+7.3 Configuration reset during a write
+--------------------------------------
+
+The core half of the bridge copies the address, data and direction of a request into clk_core registers when it sees the
+request, and drives the SRAMs, the gain table and the registers only from that copy. A copied write is performed no earlier
+than 3 clk_core cycles after the copy, and only if rst_cfg_n has not asserted since the copy. The core half is also reset
+asynchronously by rst_cfg_n, which discards the copy. A configuration reset whose source registers clear unevenly at the
+copy edge is seen through the synchronizer within those 3 cycles, so a partly cleared address or data word is never
+written.
+
+7.4 Minimum length
+------------------
+
+Each reset must stay low for at least 66 ns, which is four clk_cfg periods (65.1 ns) rounded up and about eight clk_w
+cycles. Every flop resets asynchronously, so the length is set by the work that must finish under reset while the clocks
+run. The gates of the glitch-free mux must each pass a low phase of their own source (at most one clk_n period, 9.8 ns) to
+settle on clk_w. The logic on each side of the bridge must see the other side's reset on at least two edges of its own clock
+to close an open handshake with SLVERR or a discard. A reset that starts just after a clk_cfg edge contains two further
+edges only after nearly three periods (48.8 ns), and the fourth period covers the reset tree and the recovery time. The
+clocks may run or be stopped during a reset, and clk_w and clk_cfg must run for at least 4 cycles after the release
+before the first sample or register access.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is 1.7:1 with its long side south. The core lies inside it with the 17.5 um margin that the power ring needs,
+and its size comes from 52% utilization, counting standard cells and macros over the core. The areas below are the
+estimates of section 2.1. The outline is recomputed from the first synthesis and fixed at RTL freeze.
+
+====================================  ======  ====================  ==========
+Item                                  Count   Unit area (um2)       Area (mm2)
+====================================  ======  ====================  ==========
+Scan flops (``sg13g2_sdfbbp_1``)      7,700   63.5                  0.489
+Other cells                           28,000  11 (mean)             0.308
+64x64 macros                          6       50,489                0.303
+512x32 macros                         2       79,720                0.159
+256x48 macro                          1       70,850                0.071
+Total                                                               1.330
+Core at 52%                                                         2.558
+====================================  ======  ====================  ==========
+
+A core of 2,098 x 1,220 um holds this area, and with the margin the die is 2,133 x 1,255 um (1.700:1).
+
+8.2 Macro placement
+-------------------
+
+Data flows from west to east along the south edge. The macros sit in the north part with their pins facing south or facing
+a shared channel, and logic fills the south part. The first placement is shown below.
+
+::
+
+    north  [ history 0-3, coefficient 0-1 ]  [ AXI, config, clock muxes ]  [ map 0 / map 1  ]
+           [ three facing pairs, 80 um    ]  [ channel list SRAM        ]  [ shared channel ]
+           [ row channels                 ]  [ scheduler                ]  [ power unit     ]
+           [ channelizer multipliers      ]  [ fft64                    ]  [ sorter         ]
+    south    dfe pins               ->           rt pins          ->          cand pins
+
+The six 64x64 strips stack at the north-west corner in three facing pairs, the upper strip in R0 and the lower in MX. Each
+pair shares an 80 um channel that holds its capture and write-data registers along the whole 784 um pin edge. The history
+pairs hold taps 0 to 3 and 4 to 7, and the coefficient pair sits lowest, next to the multipliers. The two 512x32 maps face
+each other across one channel at the north-east, which holds each map's capture registers and the read-modify-write logic.
+The 256x48 channel list sits below the configuration block at the north centre, facing the scheduler. All signal pins of
+the macros are on one long edge, so every macro faces its logic.
+
+Halos are at most 10 um on pin-facing edges and 40 um elsewhere. An 80 um channel therefore keeps 60 um, which is 15 rows
+of 3.78 um, or 44,500 um2 along a strip. A pair needs at most about 280 flops there (128 capture, 128 write data, address
+and control), 17,800 um2 or 40% of the channel. ``A_DOUT`` allows 64 fF, which is about 350 um of wire, so the capture
+registers are spread along the whole pin edge. Soft blockages keep the mouths of the channels free for routing.
+
+8.3 Pins and layers
+-------------------
+
+The 145 south pins are placed west to east, least significant bit first, in the DFE's bus order (Interface
+Specification, section 1). The 131 north pins (AXI4-Lite, clocks, resets and test) take about 550 um of the north edge
+between the macro groups, with the clock muxes at its middle.
+
+Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so only Metal5 crosses them, east to west. The power
+grid uses Metal1 rails, Metal5 straps over and between the macros (crossing the SRAMs' Metal4 supply pins) and TopMetal1
+straps over the whole core. The block's supply pins are its TopMetal1 straps. TopMetal2 belongs to the chip and carries
+nothing of the block. Static IR drop is analysed with feed points where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps, and must stay within 3% on each rail.
+
+9 Test
+======
+
+The block has full scan in eight chains of about equal length (about 960 flops each), stitched by placement. Every flop is
+on a chain except the four enable flops of the glitch-free mux. They stay on clk_w and clk_n and are timed in shift with
+both clocks defined, so that no shift pattern can close both gates and stop clk_core. The clock gates are ``sg13g2_slgcp_1``
+with their test enable (``SCE``) on ``scan_en``. Where a chain passes from the clk_cfg tree to the clk_core tree it has a
+lockup latch, because in shift both trees carry scan_clk with different insertion delays. No chain ends on the first stage
+of a synchronizer. ``scan_out`` is tied to 0 in the RTL and driven by the chains after scan insertion. One load of the
+longest chain takes about 38 us at 25 MHz.
+
+10 Port Timing Budgets
+======================
+
+Every data input is registered in a flop at its pin with no logic in front, and every data output comes straight from a
+flop. The ready inputs (``rt_ready``, ``cand_tready``, ``cfg_bready``, ``cfg_rready``) are the exception. Each drives the
+load enables of its interface's output registers through one gate level and a buffer tree (enable = NOT valid OR ready),
+because a registered ready would repeat or lose a transfer. Budgets count from the mean clock arrival at the port
+registers, and inputs are driven by ``sg13g2_buf_4``. Outputs see 20 fF, or 50 fF on the candidate stream, whose receiver
+is two tiles away.
+
+The time left inside the block is the period less the external delay and the setup uncertainty. It is listed below.
+
+============================================  ===========  ==========  ===========  ==========
+Path                                          Delay, w     Inside, w   Delay, n     Inside, n
+============================================  ===========  ==========  ===========  ==========
+``dfe_*`` to pin register                     3.3 ns       4.59 ns     3.9 ns       5.57 ns
+``rt_data``, ``rt_valid`` from register       3.7 ns       4.19 ns     4.4 ns       5.07 ns
+``rt_ready`` to load enables                  3.7 ns       4.19 ns     4.4 ns       5.07 ns
+``cand_*`` from register                      4.1 ns       3.79 ns     4.9 ns       4.57 ns
+``cand_tready`` to load enables               4.1 ns       3.79 ns     4.9 ns       4.57 ns
+``cfg_*`` in and out (clk_cfg)                8.1 ns       7.69 ns     8.1 ns       7.69 ns
+============================================  ===========  ==========  ===========  ==========
+
+For example, 8.138 - 3.3 - 0.245 = 4.59 ns in w and 9.765 - 3.9 - 0.293 = 5.57 ns in n for the samples. The minimum input
+delay of the DFE is 0.8 ns, which leaves 0.75 ns after the hold uncertainty for the pin register's hold time and for a
+clock arrival later than the mean. The DFE hold window is checked in both functional modes.
+
+11 Verification
+===============
+
+11.1 Testbench
+--------------
+
+The self-checking testbench drives the ports only and compares against the reference model, which works on samples and is
+mode-independent, so every case can run in W or in N. For one scan the testbench does the following:
+
+* performs the setup writes of the case (gain table, coefficients, list, SCAN_CFG, CTRL with MEM_LOADED),
+* sends filler samples (value 0, settle 1, gain 0) at the mode's spacing until the samples sent since the last core reset,
+  modulo 64, equal the case's branch offset,
+* writes START and waits for its B response, after which the core has acted,
+* sends sample i of the stream, word i mod S of the sample file, for i = 0 to T - 1 (S and T from the meta file) at the
+  mode's spacing (every 4 clk_core cycles in W, every 8 in N), holding ``rt_ready`` as the hold file says,
+* waits for STATUS.IDLE and compares lists, retunes and counters.
+
+The model's sample stream starts at the first sample after the START's B response, and dwell 0 begins with that sample.
+
+The testbench runs are listed below.
+
+=================  ===========================================================================================
+Run                Purpose
+=================  ===========================================================================================
+workload           sustained scan in W, throughput and retune figures, activity for power
+workload_n         the same scan in N
+resets             each reset alone and both together, in mid-traffic, at 66 ns, in each cycle of a
+                   crossing, and an access in the first cycle after each reset
+mode_switch        STOP, DFE off, IDLE, MODE, ACTIVE_MODE, DFE on, W to N to W
+ready_random       random ``rt_ready``, ``cand_tready``, ``cfg_bready`` and ``cfg_rready``, every beat once
+back_pressure      ``cand_tready`` low for several bands, dropped bands and intact lists
+gain_steps         two carriers 3 dB apart, one dwell disturbed by gain steps
+masked             a dwell with ``dfe_settle`` high throughout and a band with every dwell masked
+full_scale         full-scale tone, one dwell of 256 valid frames
+list_extremes      list lengths 1 and 256, dwell values 0 and 255
+late_ready         ``rt_ready`` held for several frames, the dwell limit counted from acceptance
+registers          register map, responses, field behaviour and simultaneous requests
+=================  ===========================================================================================
+
+Each run prints the figures it measures as ``FIGURE name value`` lines (``w_cycles_per_sample``,
+``n_cycles_per_sample``, ``retune_latency_cycles``, ``sorter_cycles_per_entry``).
+
+11.2 Case files
+---------------
+
+The model script ``model/gen_cases.py`` writes one folder per case, ``tests/cases/<case>/``. Every file is plain
+``$readmemh`` text with one hex word per line, no comments and no address markers. The files are listed below.
+
+=================  ======  ================================================================================================
+File               Word    Content
+=================  ======  ================================================================================================
+``meta.hex``       32      [0] setup writes, [1] sample words in samples.hex, [2] samples to send in total (samples.hex
+                           repeats), [3] bands expected, [4] retunes expected, [5] dwells, [6] branch offset,
+                           [7] DROPPED, [8] SHORT, [9] BAND_COUNT, [10] CONTINUOUS, [11] spare, 0
+``setup.hex``      44      {addr[11:0], data[31:0]} of every write before START, in order
+``samples.hex``    36      [13:0] I, [27:14] Q, [33:28] gain code, [34] settle, [35] 0
+``cand.hex``       64      32 words per band in band-sequence order, the band's top 32 entries in ``cand_tdata`` format
+                           or the empty word and 31 zero words. The testbench compares the first ``SORT_DEPTH`` words
+                           (from the ID register) and expects ``cand_tlast`` on the last.
+``rt.hex``         40      ``rt_data`` of every retune, in order
+``rt_hold.hex``    32      per retune, the number H of samples of the new dwell sent before ``rt_ready`` rises (0 means
+                           high at once). ``rt_ready`` goes low when ``rt_valid`` rises and high in the cycle after the
+                           H-th sample. For retune 0, H counts samples after START.
+``dwell_end.hex``  32      index of each dwell's last sample, counted from the first sample after START
+=================  ======  ================================================================================================
+
+The cases are workload (2 groups, dwells of 1 to 4 frames, tones and noise, ``rt_ready`` high at once), gain_steps, masked,
+full_scale (one dwell of 256 valid frames, the others of 1), list_one (length 1, dwell value 0), list_full (length 256,
+dwell values 0 and 1), dwell_max (dwell values 0 and 255 in one band), back_pressure (6 bands of short dwells), late_ready
+(retunes held for several frames), short (SETTLE_FRAMES and settle chosen so that dwells end short) and small (one group of
+dwell value 0, for the reset, mode-switch and register runs).
+
+12 Targets
+==========
+
+The targets of this specification are listed below with the check that judges each.
+
+==========================================  ==========================================  =====================================
+Target                                      Value                                       Judged by
+==========================================  ==========================================  =====================================
+Setup and hold, modes w, n and shift        no negative slack, slow and fast corners    signoff timing
+Port budgets                                section 10                                  signoff timing
+clk_core skew, w and n                      0.6 ns or less                              clock script
+Insertion delay from the clock pin          2.7 ns or less, w and n within 0.2 ns       clock script
+SRAM to its capture registers               0.3 ns or less                              clock script
+clk_cfg against clk_core insertion          within 0.3 ns                               clock script
+Mode switch W to N to W, several offsets    no clk_core phase shorter than steady W's   switch simulation
+Retune latency, ``rt_ready`` high           6 core cycles or less                       testbench, ``retune_latency_cycles``
+Sorter rate                                 one map entry per cycle                     testbench, ``sorter_cycles_per_entry``
+Sustained throughput                        4 cycles per sample in w, 8 in n            testbench, ``w_cycles_per_sample``,
+                                                                                        ``n_cycles_per_sample``
+Control outputs after reset                 never unknown                               four-state simulation
+Scan                                        8 chains, all flops but the mux enables     scan shift simulation, floorplan
+                                                                                        check
+Outline and utilization                     1.7:1, long side south, 52%                 floorplan check
+Macros, halos, pin sides, routing layers    section 8                                   floorplan check
+Signal routing                              Metal5 and below                            signoff
+Static IR drop, each rail                   3% or less                                  signoff
+DRC and LVS                                 clean, no waiver                            signoff
+==========================================  ==========================================  =====================================

@@ -1,0 +1,42 @@
+// ----------------------------------------------------------------------------
+// sram_256x48.sv : 256 x 48 single-port SRAM macro wrapper
+// ----------------------------------------------------------------------------
+
+module sram_256x48 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [47:0] wdata,
+  input  logic [47:0] mask,
+  output logic [47:0] rdata
+);
+
+  logic memory_enable;
+
+  // Scan shift must never write the array
+  assign memory_enable = enable & ~scan_en;
+
+  // A write leaves A_REN low, so the last read word stays on A_DOUT
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        (mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (48'd0),
+    .A_BIST_BM   (48'd0)
+  );
+
+endmodule

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module config_regs #(
-  parameter int SORT_DEPTH = 16
+  parameter int SORT_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module festoon_rse #(
-  parameter int SORT_DEPTH = 16
+  parameter int SORT_DEPTH = 8
 ) (
   input  logic        clk_w,
   input  logic        clk_n,

@@ -1,0 +1,228 @@
+# ----------------------------------------------------------------------------
+# 6_place.tcl : placement, scan stitching and electrical repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 5_pdn.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layer_adjustments
+
+# Every port that switches gets a buffer. This runs before the SDC is read,
+# because buffer_ports skips inputs held by case analysis.
+buffer_ports -inputs -outputs
+
+# Repair works on mode w with scan_en and test_mode free, so that the scan
+# enable and test nets are buffered too
+read_mode_sdc w
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 {*}$timing_driven
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# The clock root of a register: the clock mux cell or port that its clock
+# comes from, through clock gates and buffers
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      error "clock of [$inst getName] has no driver"
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match *gcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Snake order through horizontal bands, so that each chain stays compact
+proc snake {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set row [expr {int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc new_cell {master name near} {
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  lassign [location $near] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# A synchronizer's first stage feeds one flop and nothing else; no chain may
+# end on one
+proc first_stage {inst} {
+  set net [$inst findITerm Q]
+  set net [$net getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]]} { return 0 }
+  set load [lindex $loads 0]
+  return [expr {[is_flop [$load getInst]] && [[$load getMTerm] getName] eq "D"}]
+}
+
+set core_flops {}
+set cfg_flops {}
+set source_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  switch -glob -- [clock_root $inst] {
+    */u_test_core { lappend core_flops $inst }
+    */u_test_cfg { lappend cfg_flops $inst }
+    clk_w - clk_n { lappend source_flops $inst }
+    default { error "[$inst getName] is clocked from [clock_root $inst]" }
+  }
+}
+
+# Scan flops clocked straight from clk_w or clk_n cannot shift on scan_clk.
+# Their chain input takes their own D, so they work alike in every mode.
+foreach inst $source_flops {
+  [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
+}
+
+# The configuration flops lead chain 0 and hand over to the core flops
+# through a lockup latch, which holds their last bit for half a cycle
+set chain_count $::env(SCAN_CHAINS)
+set total [expr {[llength $core_flops] + [llength $cfg_flops]}]
+set length [expr {int(ceil($total / double($chain_count)))}]
+set band [expr {40 * $dbu}]
+set core_order [snake $core_flops $band]
+set chains {}
+set taken [expr {$length - [llength $cfg_flops]}]
+lappend chains [concat [snake $cfg_flops $band] [lrange $core_order 0 [expr {$taken - 1}]]]
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+  lappend chains [lrange $core_order $taken [expr {$taken + $length - 1}]]
+  incr taken $length
+}
+
+set report [open $flow_out/reports/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
+
+  # The nearest flop that is no synchronizer's first stage ends the chain
+  for {set end [expr {[llength $flops] - 1}]} {[first_stage [lindex $flops $end]]} {incr end -1} {}
+  set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  }
+  set handover [expr {$chain == 0 && [llength $cfg_flops] ? [llength $cfg_flops] : -1}]
+  set index 0
+  foreach inst $flops {
+    if {$index == $handover} {
+      set launch [lindex $flops [expr {$index - 1}]]
+      set latch [new_cell sg13g2_dllrq_1 scan_lockup_$chain $launch]
+      set tie [new_cell sg13g2_tiehi scan_lockup_tie_$chain $launch]
+      set tie_net [odb::dbNet_create $block scan_lockup_tie_$chain]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous
+      set previous [output_net $latch Q]
+    }
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst Q]
+    incr index
+  }
+
+  # The chain output replaces the tie that the RTL left on scan_out
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set driver [$iterm getInst]
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $port connect $previous
+  puts $report [format "chain %d: %4d flops, from scan_in\[%d\] to scan_out\[%d\], last %s" \
+    $chain [llength $flops] $chain $chain [[lindex $flops end] getName]]
+}
+puts $report "configuration flops ahead of the lockup latch in chain 0: [llength $cfg_flops]"
+puts $report "left out, clocked from clk_w or clk_n: [llength $source_flops]"
+close $report
+
+global_connect
+
+# ============================================================================
+# Electrical repair and legalisation
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 100
+
+# Timing repair can leave a long net behind; a second pass is cheap
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+report_design_area
+
+save_stage 6_place

@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# common.tcl : shared loading and checks of the flow stages
+# ----------------------------------------------------------------------------
+
+set flow_out $::env(FLOW_OUT)
+set project  [file normalize [file join [file dirname [info script]] ..]]
+file mkdir $flow_out/reports
+
+# ============================================================================
+# Loading and saving
+# ============================================================================
+
+proc load_stage {odb {corners slow}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::flow_out/$odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc save_stage {name} {
+  write_db $::flow_out/$name.odb
+  puts "Saved $::flow_out/$name.odb"
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# Reads one mode's SDC and stops on any name in it that matches nothing.
+# OpenSTA only warns about those, so its messages are collected and counted.
+proc read_mode_sdc {mode} {
+  set sdc $::project/constraints/festoon_rse_$mode.sdc
+  set log $::flow_out/reports/sdc_$mode.log
+  sta::redirect_file_begin $log
+  set failed [catch {read_sdc $sdc} message]
+  sta::redirect_file_end
+  if {$failed} {
+    error "reading $sdc failed: $message"
+  }
+  set text [read [set handle [open $log]]]
+  close $handle
+  set misses [regexp -all -line {^.*(not found|matches nothing|No such).*$} $text]
+  if {$misses} {
+    puts $text
+    error "$sdc: $misses names match nothing (see $log)"
+  }
+}
+
+# Inputs that may go without an input delay in each mode: clock pins whose
+# clock the mode does not define, and inputs covered by a bound or exception
+array set idle_inputs {
+  w     {scan_clk rst_core_n rst_cfg_n}
+  n     {scan_clk rst_core_n rst_cfg_n}
+  shift {clk_cfg}
+}
+
+# Stops on an unconstrained endpoint, a register without a clock or with two,
+# a loop, a generated clock without a path, or an input without a delay that
+# the mode does not expect.
+proc check_constraints {mode} {
+  set report $::flow_out/reports/check_setup_$mode.txt
+  sta::redirect_file_begin $report
+  check_setup -verbose
+  sta::redirect_file_end
+  set text [read [set handle [open $report]]]
+  close $handle
+  set problems {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> message]} {
+      set section [expr {[regexp {input ports? missing set_input_delay} $message] ? "inputs" : "other"}]
+      if {$section eq "other"} {
+        lappend problems $message
+      }
+      continue
+    }
+    if {$section eq "inputs" && [regexp {^\s+(\S+)} $line -> port]} {
+      set expected 0
+      foreach pattern $::idle_inputs($mode) {
+        if {[string match $pattern $port]} { set expected 1 }
+      }
+      if {!$expected} {
+        lappend problems "input $port has no input delay"
+      }
+    }
+  }
+  if {[llength $problems]} {
+    error "mode $mode: [join $problems {; }] (see $report)"
+  }
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global-route capacity by layer, kept low on Metal2 and Metal3 where the
+# cells' pins crowd the tracks. Set before placement and again before routing.
+proc set_routing_layer_adjustments {} {
+  set_global_routing_layer_adjustment Metal1 0.80
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.50
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# ============================================================================
+# Netlist queries
+# ============================================================================
+
+# A kit flop has CLK and Q; the clock gates drive GCLK instead
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}]
+}
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+# Every supply pin of every instance must sit on VDD or VSS
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} continue
+      set net [$iterm getNet]
+      set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $want} {
+        incr open
+        if {$open <= 10} {
+          puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are not on VDD or VSS"
+  }
+}

@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# flow.mk : implementation stages of festoon_rse
+# ----------------------------------------------------------------------------
+
+FLOW_BUILD   ?= build/flow
+FLOW_RTL_DIR ?= rtl
+FLOW_CORES   ?= 4
+
+FLOW_OUT    = $(abspath $(FLOW_BUILD))
+FLOW_CONFIG = $(abspath flow/config.mk)
+FLOW_RTL    = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
+FLOW_SDC    = $(wildcard constraints/festoon_rse_*.sdc)
+FLOW_COMMON = flow/common.tcl flow/config.mk
+FLOW_ORFS   = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_OUT)/orfs \
+              RTL_DIR=$(abspath $(FLOW_RTL_DIR)) FLOW_OUT=$(FLOW_OUT) \
+              NUM_CORES=$(FLOW_CORES) SKIP_REPORT_METRICS=1
+FLOW_TIMED  = start=$$(date +%s); $(2) && \
+              echo "$(1) $$(($$(date +%s) - start)) s" >> $(FLOW_BUILD)/reports/runtimes.txt
+FLOW_STAGE  = $(call FLOW_TIMED,$(1),$(FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/$(2).tcl) \
+              RUN_LOG_NAME_STEM=$(1) $(3))
+FLOW_SYNTH  = $(FLOW_OUT)/orfs/results/ihp-sg13g2/festoon_rse/base
+
+PLACED_ODB  = $(FLOW_BUILD)/6_place.odb
+
+.PHONY: synth scan floorplan pins pdn placed timing check-floorplan pin-order flow-clean
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# ORFS's own rules would resynthesise on every SDC edit; the stages here
+# read the SDC themselves, so only RTL and settings trigger synthesis.
+synth: $(FLOW_BUILD)/1_synth.odb
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_RTL) flow/config.mk flow/cell_count.py
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(call FLOW_TIMED,1_synth,$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(FLOW_SYNTH)/1_synth.odb $(FLOW_SYNTH)/1_2_yosys.v $(FLOW_BUILD)/
+	python3 flow/cell_count.py $(FLOW_BUILD)/1_2_yosys.v \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  > $(FLOW_BUILD)/reports/cells_per_unit.txt
+
+# ============================================================================
+# Physical stages
+# ============================================================================
+
+scan: $(FLOW_BUILD)/2_scan.odb
+floorplan: $(FLOW_BUILD)/3_floorplan.odb
+pins: $(FLOW_BUILD)/4_pins.odb
+pdn: $(FLOW_BUILD)/5_pdn.odb
+
+# Placement is done once every mode's constraints check clean on it
+placed: $(PLACED_ODB) $(FLOW_BUILD)/reports/timing_place.txt
+
+$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/1_synth.odb flow/2_scan.tcl $(FLOW_COMMON)
+	$(call FLOW_STAGE,2_scan,2_scan)
+
+$(FLOW_BUILD)/3_floorplan.odb: $(FLOW_BUILD)/2_scan.odb flow/3_floorplan.tcl $(FLOW_COMMON)
+	$(call FLOW_STAGE,3_floorplan,3_floorplan)
+
+$(FLOW_BUILD)/4_pins.odb: $(FLOW_BUILD)/3_floorplan.odb flow/4_pins.tcl flow/festoon_rse.pins $(FLOW_COMMON)
+	$(call FLOW_STAGE,4_pins,4_pins)
+
+$(FLOW_BUILD)/5_pdn.odb: $(FLOW_BUILD)/4_pins.odb flow/5_pdn.tcl $(FLOW_COMMON)
+	$(call FLOW_STAGE,5_pdn,5_pdn)
+
+$(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/5_pdn.odb flow/6_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(call FLOW_STAGE,6_place,6_place)
+
+# ============================================================================
+# Checks and reports
+# ============================================================================
+
+timing: $(FLOW_BUILD)/reports/timing_place.txt
+
+$(FLOW_BUILD)/reports/timing_place.txt: $(FLOW_BUILD)/6_place.odb flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(call FLOW_STAGE,timing_w,timing,TIMING_MODE=w)
+	$(call FLOW_STAGE,timing_n,timing,TIMING_MODE=n)
+	$(call FLOW_STAGE,timing_shift,timing,TIMING_MODE=shift)
+	cat $(FLOW_BUILD)/reports/timing_place_w.txt $(FLOW_BUILD)/reports/timing_place_n.txt \
+	  $(FLOW_BUILD)/reports/timing_place_shift.txt > $@
+
+check-floorplan: $(PLACED_ODB) scripts/check_floorplan.py
+	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py \
+	  $(PLACED_ODB) $(FLOW_BUILD)/3_floorplan.odb flow/config.mk flow/festoon_rse.pins
+
+pin-order:
+	python3 flow/pin_order.py rtl/festoon_rse.sv > flow/festoon_rse.pins
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

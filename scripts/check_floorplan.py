@@ -1,0 +1,294 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.py : floorplan rules of festoon_rse on a database
+# ----------------------------------------------------------------------------
+
+import math
+import os
+import re
+import sys
+
+import odb
+
+ASPECT_TOLERANCE = 0.002
+CHANNEL_SLACK = 1.0
+ROW_EPSILON = 1e-3
+
+# Planned orientation by role and index: the upper strip of each facing pair
+# is R0 with its pins down, the lower one MX with its pins up
+ORIENTATION = {
+    ("history", 0): "R0", ("history", 1): "MX",
+    ("history", 2): "R0", ("history", 3): "MX",
+    ("coefficient", 0): "R0", ("coefficient", 1): "MX",
+    ("map", 0): "R0", ("map", 1): "MX",
+    ("channel_list", 0): "R0",
+}
+MASTERS = {
+    "history": "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "coefficient": "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "map": "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "channel_list": "RM_IHPSG13_1P_256x48_c2_bm_bist",
+}
+SETTINGS = ["CORE_UTILIZATION", "UTILIZATION_TOLERANCE", "DIE_ASPECT_RATIO", "SRAM_CHANNEL",
+            "HALO_PIN_EDGE", "HALO_OTHER_EDGE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+            "PIN_LAYER"]
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.passed = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failures.append(message)
+            print(f"FAIL {message}")
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    missing = [name for name in SETTINGS if name not in settings]
+    if missing:
+        raise ValueError(f"{path}: no setting for {', '.join(missing)}")
+    for name in SETTINGS:
+        if "$" in settings[name] or not settings[name]:
+            raise ValueError(f"{path}: {name} is not a plain value")
+    return settings
+
+
+def read_pin_order(path):
+    order = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3 or fields[0] not in ("north", "south", "east", "west"):
+                raise ValueError(f"{path}:{number}: cannot read '{line.rstrip()}'")
+            order.append(fields)
+    if not order:
+        raise ValueError(f"{path}: no pins")
+    return order
+
+
+def read_block(path):
+    if not os.path.isfile(path):
+        raise FileNotFoundError(path)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise ValueError(f"{path}: no block")
+    return db, chip.getBlock()
+
+
+def macro_role(inst):
+    name = inst.getName()
+    for role in ("channel_list", "coefficient", "history", "map"):
+        if role in name:
+            match = re.search(role + r"\D*(\d+)", name)
+            return role, int(match.group(1)) if match else 0
+    return None, None
+
+
+def main(argv):
+    if len(argv) != 5:
+        raise SystemExit("usage: check_floorplan.py PLACED.odb FLOORPLAN.odb CONFIG.mk PINS")
+    placed_path, floorplan_path, config_path, pins_path = argv[1:]
+    settings = read_settings(config_path)
+    order = read_pin_order(pins_path)
+    db, block = read_block(placed_path)
+    _, floorplan = read_block(floorplan_path)
+    check = Check()
+    dbu = block.getDbUnitsPerMicron()
+
+    def um(value):
+        return value / dbu
+
+    # Utilization at the floorplan, cells and macros over the core
+    core = floorplan.getCoreArea()
+    core_area = um(core.dx()) * um(core.dy())
+    used = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+               for inst in floorplan.getInsts())
+    utilization = 100.0 * used / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    tolerance = float(settings["UTILIZATION_TOLERANCE"])
+    print(f"utilization at the floorplan {utilization:.2f}% (plan {target}% +- {tolerance})")
+    check.expect(abs(utilization - target) <= tolerance,
+                 f"utilization {utilization:.2f}% is not {target}% +- {tolerance}")
+
+    # Die aspect, long side south
+    die = block.getDieArea()
+    width, height = um(die.dx()), um(die.dy())
+    ratio = float(settings["DIE_ASPECT_RATIO"])
+    print(f"die {width:.2f} x {height:.2f} um, aspect {width / height:.4f}")
+    check.expect(width > height, "the long side of the die is not south")
+    check.expect(abs(width / height - ratio) <= ASPECT_TOLERANCE,
+                 f"die aspect {width / height:.4f} is not {ratio}")
+    core = block.getCoreArea()
+    check.expect(core.xMin() > die.xMin() and core.yMin() > die.yMin() and
+                 core.xMax() < die.xMax() and core.yMax() < die.yMax(),
+                 "the core leaves no margin for the ring")
+
+    # Macros by master and role
+    macros = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        role, index = macro_role(inst)
+        check.expect(role is not None, f"macro {inst.getName()} has no known role")
+        if role is None:
+            continue
+        check.expect(inst.getMaster().getName() == MASTERS[role],
+                     f"{inst.getName()} is a {inst.getMaster().getName()}")
+        check.expect((role, index) not in macros, f"two macros for {role} {index}")
+        macros[(role, index)] = inst
+    check.expect(sorted(macros) == sorted(ORIENTATION),
+                 f"macros found: {sorted(macros)}")
+    if sorted(macros) != sorted(ORIENTATION):
+        return report(check)
+
+    pin_halo = float(settings["HALO_PIN_EDGE"])
+    other_halo = float(settings["HALO_OTHER_EDGE"])
+    channel = float(settings["SRAM_CHANNEL"])
+    boxes = {}
+    for key, inst in sorted(macros.items()):
+        orient = inst.getOrient()
+        check.expect(orient == ORIENTATION[key], f"{key[0]} {key[1]} is {orient}, not {ORIENTATION[key]}")
+        check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
+                     f"{key[0]} {key[1]} is not fixed")
+        box = inst.getBBox()
+        boxes[key] = (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
+        halo = inst.getHalo()
+        check.expect(halo is not None, f"{key[0]} {key[1]} has no halo")
+        if halo is None:
+            continue
+        # In the master's frame the pins are on the bottom edge
+        left, bottom, right, top = um(halo.xMin()), um(halo.yMin()), um(halo.xMax()), um(halo.yMax())
+        check.expect(abs(bottom - pin_halo) < 1e-3,
+                     f"{key[0]} {key[1]} pin-edge halo {bottom} is not {pin_halo}")
+        check.expect(all(abs(side - other_halo) < 1e-3 for side in (left, right, top)),
+                     f"{key[0]} {key[1]} halos {left} {right} {top} are not {other_halo}")
+
+    # Facing pairs and their channels; rows never enter a halo
+    rows = [(um(row.getBBox().xMin()), um(row.getBBox().yMin()),
+             um(row.getBBox().xMax()), um(row.getBBox().yMax())) for row in block.getRows()]
+    row_height = rows[0][3] - rows[0][1] if rows else 0
+    check.expect(bool(rows), "the block has no rows")
+    for key, inst in macros.items():
+        x0, y0, x1, y1 = boxes[key]
+        halo = inst.getHalo()
+        below, above = um(halo.yMin()), um(halo.yMax())
+        if inst.getOrient() == "MX":
+            below, above = above, below
+        kx0, ky0 = x0 - um(halo.xMin()), y0 - below
+        kx1, ky1 = x1 + um(halo.xMax()), y1 + above
+        inside = [row for row in rows if row[0] < kx1 - ROW_EPSILON and row[2] > kx0 + ROW_EPSILON
+                  and row[1] < ky1 - ROW_EPSILON and row[3] > ky0 + ROW_EPSILON]
+        check.expect(not inside, f"{len(inside)} rows enter the halo of {key[0]} {key[1]}")
+
+    wanted_rows = math.floor((channel - 2 * pin_halo) / row_height + 1e-6) if row_height else 0
+    for upper, lower in ((("history", 0), ("history", 1)), (("history", 2), ("history", 3)),
+                         (("coefficient", 0), ("coefficient", 1)), (("map", 0), ("map", 1))):
+        ux0, uy0, ux1, uy1 = boxes[upper]
+        lx0, ly0, lx1, ly1 = boxes[lower]
+        gap = uy0 - ly1
+        name = f"{upper[0]} {upper[1]}/{lower[1]}"
+        check.expect(abs(ux0 - lx0) < 1e-3 and abs(ux1 - lx1) < 1e-3, f"pair {name} is not aligned")
+        check.expect(channel <= gap <= channel + CHANNEL_SLACK,
+                     f"channel of pair {name} is {gap:.2f} um, not {channel}")
+        count = sum(1 for row in rows if row[1] >= ly1 - ROW_EPSILON and row[3] <= uy0 + ROW_EPSILON
+                    and row[0] < ux1 and row[2] > ux0)
+        full = sum(1 for row in rows if row[1] >= ly1 - ROW_EPSILON and row[3] <= uy0 + ROW_EPSILON
+                   and row[0] <= ux0 + other_halo + ROW_EPSILON and row[2] >= ux1 - ROW_EPSILON - other_halo)
+        print(f"channel of pair {name}: {gap:.2f} um, {full} rows")
+        check.expect(full == wanted_rows, f"channel of pair {name} holds {full} rows, not {wanted_rows}")
+        check.expect(count >= full, f"channel of pair {name} rows are split")
+
+    # Placement of the groups: strips at the north-west, coefficient pair
+    # lowest, maps at the north-east, channel list in the north centre
+    cx0, cy0, cx1, cy1 = (um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax()))
+    strips = [("history", 0), ("history", 1), ("history", 2), ("history", 3),
+              ("coefficient", 0), ("coefficient", 1)]
+    check.expect(all(abs(boxes[key][0] - cx0) < 1.0 for key in strips), "strips are not at the west edge")
+    tops = [boxes[key][3] for key in strips]
+    check.expect(tops == sorted(tops, reverse=True), "strips are not stacked history 0 to coefficient 1, north to south")
+    check.expect(cy1 - boxes[("history", 0)][3] < 1.0, "the strip stack does not reach the north edge")
+    check.expect(all(cx1 - boxes[("map", index)][2] < 1.0 for index in (0, 1)), "maps are not at the east edge")
+    check.expect(cy1 - boxes[("map", 0)][3] < 1.0, "maps do not reach the north edge")
+    lx0, ly0, lx1, ly1 = boxes[("channel_list", 0)]
+    west = boxes[("history", 0)][2] + other_halo
+    east = boxes[("map", 0)][0] - other_halo
+    check.expect(west <= lx0 and lx1 <= east, "the channel list is not between the macro groups")
+    check.expect(abs((lx0 + lx1) / 2 - (west + east) / 2) < 1.0, "the channel list is not centred")
+    check.expect(ly1 < cy1 - other_halo, "the channel list leaves no room for the configuration block")
+    check.expect(ly0 > (cy0 + cy1) / 2, "the channel list is not in the north half")
+
+    # Pins on their edges, in the file's order
+    edges = {"south": [], "north": []}
+    for edge, group, name in order:
+        bterm = block.findBTerm(name)
+        check.expect(bterm is not None, f"pin {name} of the order file is not a port")
+        if bterm is None:
+            continue
+        shapes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        check.expect(len(shapes) == 1, f"port {name} has {len(shapes)} pin shapes")
+        if len(shapes) != 1:
+            continue
+        box = shapes[0]
+        layer = box.getTechLayer().getName()
+        check.expect(layer == settings["PIN_LAYER"], f"pin {name} is on {layer}")
+        side = "south" if box.yMin() == die.yMin() else "north" if box.yMax() == die.yMax() else "other"
+        check.expect(side == edge, f"pin {name} is on the {side} edge, not the {edge}")
+        edges.setdefault(edge, []).append((name, (box.xMin() + box.xMax()) / 2))
+    for edge, pins in edges.items():
+        xs = [x for _, x in pins]
+        check.expect(all(a < b for a, b in zip(xs, xs[1:])), f"{edge} pins are not in the file's order")
+    listed = {name for _, _, name in order}
+    signals = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+    unlisted = [bterm.getName() for bterm in signals if bterm.getName() not in listed]
+    check.expect(not unlisted, f"ports missing from the order file: {unlisted[:5]}")
+
+    # Supply pins on TopMetal1 only, and nothing of the block on TopMetal2
+    for bterm in block.getBTerms():
+        if bterm.getSigType() not in ("POWER", "GROUND"):
+            continue
+        layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
+        check.expect(layers == {"TopMetal1"}, f"supply port {bterm.getName()} has pins on {sorted(layers)}")
+    top_shapes = 0
+    for net in block.getNets():
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                if box.getTechLayer() is not None and box.getTechLayer().getName() == "TopMetal2":
+                    top_shapes += 1
+    check.expect(top_shapes == 0, f"{top_shapes} supply shapes on TopMetal2")
+
+    # Signal routing on Metal1 to Metal5, in the settings and in the database
+    tech = db.getTech()
+    low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
+    check.expect((low, high) == ("Metal1", "Metal5"), f"settings route signals on {low} to {high}")
+    stored = [block.getMinRoutingLayer(), block.getMaxRoutingLayer()]
+    expected = [tech.findLayer("Metal1").getRoutingLevel(), tech.findLayer("Metal5").getRoutingLevel()]
+    check.expect(stored == expected, f"database routes signals on levels {stored}, not {expected}")
+    return report(check)
+
+
+def report(check):
+    print(f"{check.passed} checks passed, {len(check.failures)} failed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main(sys.argv))
+    except SystemExit:
+        raise
+    except Exception as error:
+        print(f"FAIL cannot check the floorplan: {error}")
+        sys.exit(1)

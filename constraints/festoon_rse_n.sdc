@@ -150,9 +150,13 @@ set_false_path -hold -from $reset_inputs
 # Test ports
 # ============================================================================
 
-# The chains do not shift in N. Their ports are held to the core clock with
-# the whole period as budget, since the last flop of each chain is a
-# functional register that drives scan_out too.
+# The chains do not shift in N, so scan_in only reaches deselected scan
+# inputs and scan_out follows the functional register that ends each chain.
+# Both take half the core period, rounded down, against the core clock.
 set outside [at_mean_arrival $core_clock]
-set_input_delay  {*}$outside 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside 0.0 [get_ports {scan_out[*]}]
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 4.8 $scan_inputs
+set_input_delay  {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 4.8 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs

@@ -5,7 +5,7 @@ FESTOON-RSE Interface Specification
 1 Ports
 =======
 
-The top module is the SystemVerilog module ``festoon_rse`` with the parameter ``SORT_DEPTH`` (default 16, range 8 to 32).
+The top module is the SystemVerilog module ``festoon_rse`` with the parameter ``SORT_DEPTH`` (default 8, range 8 to 32).
 Its ports are listed below in the order of the module header. clk_core is the block's own core clock, taken from clk_w in
 mode W and from clk_n in mode N (Specification, section 6).
 

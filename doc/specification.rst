@@ -26,14 +26,16 @@ Channelizer                    64 branches, 8 taps each, 16-bit coefficients
 Frame                          64 samples, 2.083 us in W, 5.0 us in N
 Raster map                     512 points per band (8 dwells of 64 bins), two maps
 Dwell                          1 to 256 valid frames
-Candidate list                 ``SORT_DEPTH`` entries per band, 16 by default, 8 to 32
+Candidate list                 ``SORT_DEPTH`` entries per band, 8 (range 8 to 32)
 Channel list                   256 entries, up to 32 bands (groups)
 Register port                  AXI4-Lite, 32-bit data, 12-bit address, 61.44 MHz
 Memories                       nine single-port SRAMs, 0.533 mm2
 =============================  ==============================================================
 
 ``SORT_DEPTH`` is the only parameter of ``festoon_rse``. It is set after the first synthesis, within 8 to 32, to bring the
-cell count nearest 33,000. Nothing else is padded or cut to reach the count.
+cell count nearest 33,000. Nothing else is padded or cut to reach the count. The first synthesis in OpenROAD-flow-scripts
+at 8.138 ns gave 40,291 logic cells at ``SORT_DEPTH`` 16 (buffers not counted), and every step down brings the count
+nearer, so ``SORT_DEPTH`` is 8, which gives 37,834 cells. The per-unit counts are in section 2.1.
 
 2 Units and Pipeline
 ====================
@@ -41,24 +43,28 @@ cell count nearest 33,000. Nothing else is padded or cut to reach the count.
 2.1 Units
 ---------
 
-The units are listed below in data-flow order. Cell estimates count a scan flop as one cell.
+The units are listed below in data-flow order, with the planned cell estimate and the count of the first synthesis at
+``SORT_DEPTH`` 8 (OpenROAD-flow-scripts, slow corner, 8.138 ns, before scan insertion, buffers not counted). The channelizer
+computes the eight complex-by-real products of a sample with four multipliers shared over the four cycles of the sample
+slot, and each twiddle stage of the FFT uses one multiplier over the slot, so both rely on samples at least four cycles
+apart.
 
-====================  ==========================================================  ======================  ============
-Module                Function                                                    Storage                 Cells (est.)
-====================  ==========================================================  ======================  ============
-``dfe_input``         Pin registers for sample, gain and settle, sample count     36 flops                300
-``channelizer``       8-tap polyphase branches, 224-bit history row per sample    4 + 2 x 64x64 SRAM      12,500
-``fft64``             64-point radix-2^2 single-path delay feedback FFT           63 complex words        10,000
-``power_unit``        I^2 + Q^2, gain table, rounding to 24 bits                  64 x 16-bit flops       4,000
-``raster_map``        Accumulation into 32-bit sums, ping-pong, dwell flags       2 x 512x32 SRAM         600
-``sorter``            Mean power, top-N insertion at one entry per cycle          N x 41 bits             4,500 (N = 16)
-``candidate_out``     List buffer, 64-bit AXI4-Stream                             N x 41 bits             1,500
-``scheduler``         Channel list, dwell counting, retunes, frame tags           256x48 SRAM             800
-``config_regs``       AXI4-Lite slave, ID and interrupt registers (clk_cfg)       about 150 flops         1,200
-``config_bridge``     Handshake between clk_cfg and clk_core, event crossings     about 150 flops         400
-Clocking, wrappers    Clock muxes, synchronizers, clock gate and SRAM wrappers                            200
-Total                                                                                                     36,000
-====================  ==========================================================  ======================  ============
+====================  ==========================================================  ======================  ============  ==========
+Module                Function                                                    Storage                 Planned       Synthesis
+====================  ==========================================================  ======================  ============  ==========
+``dfe_input``         Pin registers for sample, gain and settle, sample count     43 flops                300           60
+``channelizer``       8-tap polyphase branches, 224-bit history row per sample    4 + 2 x 64x64 SRAM      12,500        8,909
+``fft64``             64-point radix-2^2 single-path delay feedback FFT           63 complex words        10,000        11,066
+``power_unit``        I^2 + Q^2, gain table, rounding to 24 bits                  64 x 16-bit flops       4,000         5,449
+``raster_map``        Accumulation into 32-bit sums, ping-pong, dwell flags       2 x 512x32 SRAM         600           1,829
+``sorter``            Mean power, top-N insertion at one entry per cycle          N x 41 bits             4,500         6,460
+``candidate_out``     List buffer, 64-bit AXI4-Stream                             N x 41 bits             1,500         984
+``scheduler``         Channel list, dwell counting, retunes, frame tags           256x48 SRAM             800           1,756
+``config_regs``       AXI4-Lite slave, ID and interrupt registers (clk_cfg)       165 flops               1,200         560
+``config_bridge``     Handshake between clk_cfg and clk_core, event crossings     156 flops               400           700
+Clocking, wrappers    Clock muxes, synchronizers, clock gate and SRAM wrappers                            200           61
+Total                                                                                                     36,000        37,834
+====================  ==========================================================  ======================  ============  ==========
 
 2.2 Pipeline
 ------------

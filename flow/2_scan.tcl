@@ -22,11 +22,12 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 }
 
 # ============================================================================
-# Clock mux enable flops
+# Plain flops
 # ============================================================================
 
-# The four enable flops of the glitch-free mux stay plain flops. They are
-# found as the flops of u_clock_mux clocked straight from clk_w or clk_n.
+# The glitch-free mux's four enable flops and the four flops of its reset
+# synchronizers on clk_w and clk_n stay plain flops, out of the chains. They
+# are exactly the flops clocked straight from the clk_w and clk_n ports.
 proc source_clocked_flops {port} {
   set flops {}
   set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -39,12 +40,25 @@ proc source_clocked_flops {port} {
   return $flops
 }
 
-set source_flops [concat [source_clocked_flops clk_w] [source_clocked_flops clk_n]]
-set enable_flops [lsearch -all -inline -glob $source_flops u_clock_mux/*]
-if {[llength $enable_flops] != 4} {
-  error "expected 4 enable flops in u_clock_mux, found [llength $enable_flops]"
+set plain_flops [lsort [concat [source_clocked_flops clk_w] [source_clocked_flops clk_n]]]
+set plain_groups {
+  u_clock_mux/enable_w_*   2
+  u_clock_mux/enable_n_*   2
+  u_reset_sync_w/stage*    2
+  u_reset_sync_n/stage*    2
 }
-foreach name $enable_flops {
+set grouped 0
+foreach {pattern count} $plain_groups {
+  set found [llength [lsearch -all -glob $plain_flops $pattern]]
+  if {$found != $count} {
+    error "expected $count flops $pattern on clk_w or clk_n, found $found"
+  }
+  incr grouped $found
+}
+if {$grouped != [llength $plain_flops]} {
+  error "flops clocked from clk_w or clk_n outside the clock mux and its reset synchronizers: $plain_flops"
+}
+foreach name $plain_flops {
   [$block findInst $name] setDoNotTouch 1
 }
 
@@ -55,20 +69,20 @@ foreach name $enable_flops {
 scan_replace
 
 # scan_replace swaps instances, so the flops are looked up again by name
-foreach name $enable_flops {
+foreach name $plain_flops {
   [$block findInst $name] setDoNotTouch 0
 }
 
 # Every scan flop shifts on scan_en. Chain inputs are stitched after placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set plain 0
+set plain {}
 set scan 0
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
   set data [$inst findITerm SCD]
   if {$enable eq "NULL" || $data eq "NULL"} {
     if {[is_flop $inst]} {
-      incr plain
+      lappend plain [$inst getName]
     }
     continue
   }
@@ -77,21 +91,15 @@ foreach inst [$block getInsts] {
     $enable connect $scan_enable
   }
 }
-if {$plain != 4} {
-  error "expected the 4 enable flops to stay plain flops, found $plain"
+if {[lsort $plain] ne $plain_flops} {
+  error "plain flops after replacement are [lsort $plain], not $plain_flops"
 }
 
 set report [open $flow_out/reports/scan.txt w]
-puts $report "Scan flops:        $scan"
-puts $report "Plain flops:       $plain"
-foreach name $enable_flops {
-  puts $report "  $name"
-}
-puts $report "Scan flops clocked from clk_w or clk_n, left out of the chains:"
-foreach name $source_flops {
-  if {$name ni $enable_flops} {
-    puts $report "  $name ([[[$block findInst $name] getMaster] getName])"
-  }
+puts $report "Scan flops:   $scan"
+puts $report "Plain flops:  [llength $plain_flops] (allowed: clock mux enables and their reset synchronizers)"
+foreach name $plain_flops {
+  puts $report [format "  %-40s %s" $name [[[$block findInst $name] getMaster] getName]]
 }
 close $report
 

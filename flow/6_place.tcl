@@ -96,6 +96,19 @@ proc new_cell {master name near} {
   return $cell
 }
 
+# buffer_ports passed over the chain ports, which were still unused or tied,
+# so each chain gets its port buffers here
+proc port_buffer {name port} {
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+  set box [$port getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
 # A synchronizer's first stage feeds one flop and nothing else; no chain may
 # end on one
 proc first_stage {inst} {
@@ -112,21 +125,13 @@ proc first_stage {inst} {
 
 set core_flops {}
 set cfg_flops {}
-set source_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
   switch -glob -- [clock_root $inst] {
     */u_test_core { lappend core_flops $inst }
     */u_test_cfg { lappend cfg_flops $inst }
-    clk_w - clk_n { lappend source_flops $inst }
-    default { error "[$inst getName] is clocked from [clock_root $inst]" }
+    default { error "scan flop [$inst getName] is clocked from [clock_root $inst]" }
   }
-}
-
-# Scan flops clocked straight from clk_w or clk_n cannot shift on scan_clk.
-# Their chain input takes their own D, so they work alike in every mode.
-foreach inst $source_flops {
-  [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
 }
 
 # The configuration flops lead chain 0 and hand over to the core flops
@@ -152,11 +157,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   for {set end [expr {[llength $flops] - 1}]} {[first_stage [lindex $flops $end]]} {incr end -1} {}
   set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $port_net
   }
+  if {[llength [$port_net getITerms]]} {
+    error "scan_in\[$chain\] already has loads"
+  }
+  set buffer [port_buffer scan_in_buffer_$chain $port]
+  [$buffer findITerm A] connect $port_net
+  set previous [output_net $buffer X]
+
   set handover [expr {$chain == 0 && [llength $cfg_flops] ? [llength $cfg_flops] : -1}]
   set index 0
   foreach inst $flops {
@@ -164,7 +177,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set launch [lindex $flops [expr {$index - 1}]]
       set latch [new_cell sg13g2_dllrq_1 scan_lockup_$chain $launch]
       set tie [new_cell sg13g2_tiehi scan_lockup_tie_$chain $launch]
-      set tie_net [odb::dbNet_create $block scan_lockup_tie_$chain]
+      set tie_net [odb::dbNet_create $block scan_lockup_high_$chain]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
@@ -191,12 +204,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $old
     }
   }
-  $port connect $previous
+  set buffer [port_buffer scan_out_buffer_$chain $port]
+  [$buffer findITerm A] connect $previous
+  $port connect [output_net $buffer X]
   puts $report [format "chain %d: %4d flops, from scan_in\[%d\] to scan_out\[%d\], last %s" \
     $chain [llength $flops] $chain $chain [[lindex $flops end] getName]]
 }
 puts $report "configuration flops ahead of the lockup latch in chain 0: [llength $cfg_flops]"
-puts $report "left out, clocked from clk_w or clk_n: [llength $source_flops]"
 close $report
 
 global_connect
@@ -207,7 +221,11 @@ global_connect
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
+
+# Repair works to a 0.3 ns margin, the clock arrival spread that the tree is
+# allowed between an SRAM and its capture registers, so that near-critical
+# paths are sized now rather than left to the post-tree repair
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp -repair_tns 100
 
 # Timing repair can leave a long net behind; a second pass is cheap
 repair_design

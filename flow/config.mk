@@ -76,7 +76,7 @@ export ROW_MIN_WIDTH         = 14
 
 export PIN_ORDER_FILE  = $(FLOW_DIR)/festoon_rse.pins
 export PIN_LAYER       = Metal4
-export PIN_PITCH_NORTH = 3.84
+export PIN_PITCH_NORTH = 3.36
 export PIN_PITCH_SOUTH = 4.80
 
 # ============================================================================
@@ -84,7 +84,10 @@ export PIN_PITCH_SOUTH = 4.80
 # ============================================================================
 
 export CORE_STRAP_PITCH = 75.6
-export SRAM_STRAP_PITCH = 16.0
+export CORE_M5_PITCH    = 37.8
+export CORE_M5_WIDTH    = 1.2
+export SRAM_STRAP_PITCH = 32.0
+export SRAM_STRAP_WIDTH = 1.8
 
 # ============================================================================
 # Placement and routing

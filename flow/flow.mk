@@ -23,7 +23,32 @@ FLOW_SYNTH  = $(FLOW_OUT)/orfs/results/ihp-sg13g2/festoon_rse/base
 
 PLACED_ODB  = $(FLOW_BUILD)/6_place.odb
 
-.PHONY: synth scan floorplan pins pdn placed timing check-floorplan pin-order flow-clean
+.PHONY: synth scan floorplan pins pdn placed timing check-floorplan picture pin-order flow-clean
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# Every stage depends on a stamp that flow/stamp.py rewrites, while make reads
+# this file, only when the digest of the stage's inputs changes. File dates of
+# a fresh checkout therefore start nothing, and a stage reruns when one of its
+# inputs or an earlier stage's stamp differs in content.
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+flow_stamp  = $(shell python3 flow/stamp.py $(FLOW_STAMPS)/$(1) $(2) 1>&2)$(if \
+              $(filter 0,$(.SHELLSTATUS)),,$(error flow/stamp.py failed on stage $(1)))
+
+# A finished stage keeps a copy of its stamp, with the stamp's date
+FLOW_BUILT  = cp -p $< $<.built
+
+$(call flow_stamp,1_synth,$(FLOW_RTL) flow/config.mk flow/cell_count.py)
+$(call flow_stamp,2_scan,$(FLOW_STAMPS)/1_synth flow/2_scan.tcl $(FLOW_COMMON))
+$(call flow_stamp,3_floorplan,$(FLOW_STAMPS)/2_scan flow/3_floorplan.tcl $(FLOW_COMMON))
+$(call flow_stamp,4_pins,$(FLOW_STAMPS)/3_floorplan flow/4_pins.tcl flow/festoon_rse.pins \
+  $(FLOW_COMMON))
+$(call flow_stamp,5_pdn,$(FLOW_STAMPS)/4_pins flow/5_pdn.tcl $(FLOW_COMMON))
+$(call flow_stamp,6_place,$(FLOW_STAMPS)/5_pdn flow/6_place.tcl constraints/festoon_rse_w.sdc \
+  $(FLOW_COMMON))
+$(call flow_stamp,timing,$(FLOW_STAMPS)/6_place flow/timing.tcl $(FLOW_SDC) $(FLOW_COMMON))
 
 # ============================================================================
 # Synthesis
@@ -33,13 +58,14 @@ PLACED_ODB  = $(FLOW_BUILD)/6_place.odb
 # read the SDC themselves, so only RTL and settings trigger synthesis.
 synth: $(FLOW_BUILD)/1_synth.odb
 
-$(FLOW_BUILD)/1_synth.odb: $(FLOW_RTL) flow/config.mk flow/cell_count.py
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/1_synth
 	@mkdir -p $(FLOW_BUILD)/reports
 	$(call FLOW_TIMED,1_synth,$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 	cp $(FLOW_SYNTH)/1_synth.odb $(FLOW_SYNTH)/1_2_yosys.v $(FLOW_BUILD)/
 	python3 flow/cell_count.py $(FLOW_BUILD)/1_2_yosys.v \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  > $(FLOW_BUILD)/reports/cells_per_unit.txt
+	$(FLOW_BUILT)
 
 # ============================================================================
 # Physical stages
@@ -53,20 +79,27 @@ pdn: $(FLOW_BUILD)/5_pdn.odb
 # Placement is done once every mode's constraints check clean on it
 placed: $(PLACED_ODB) $(FLOW_BUILD)/reports/timing_place.txt
 
-$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/1_synth.odb flow/2_scan.tcl $(FLOW_COMMON)
+# The earlier database is an order-only prerequisite: a rebuild of it has
+# already changed this stage's stamp
+$(FLOW_BUILD)/2_scan.odb: $(FLOW_STAMPS)/2_scan | $(FLOW_BUILD)/1_synth.odb
 	$(call FLOW_STAGE,2_scan,2_scan)
+	$(FLOW_BUILT)
 
-$(FLOW_BUILD)/3_floorplan.odb: $(FLOW_BUILD)/2_scan.odb flow/3_floorplan.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/3_floorplan.odb: $(FLOW_STAMPS)/3_floorplan | $(FLOW_BUILD)/2_scan.odb
 	$(call FLOW_STAGE,3_floorplan,3_floorplan)
+	$(FLOW_BUILT)
 
-$(FLOW_BUILD)/4_pins.odb: $(FLOW_BUILD)/3_floorplan.odb flow/4_pins.tcl flow/festoon_rse.pins $(FLOW_COMMON)
+$(FLOW_BUILD)/4_pins.odb: $(FLOW_STAMPS)/4_pins | $(FLOW_BUILD)/3_floorplan.odb
 	$(call FLOW_STAGE,4_pins,4_pins)
+	$(FLOW_BUILT)
 
-$(FLOW_BUILD)/5_pdn.odb: $(FLOW_BUILD)/4_pins.odb flow/5_pdn.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/5_pdn.odb: $(FLOW_STAMPS)/5_pdn | $(FLOW_BUILD)/4_pins.odb
 	$(call FLOW_STAGE,5_pdn,5_pdn)
+	$(FLOW_BUILT)
 
-$(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/5_pdn.odb flow/6_place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_BUILD)/6_place.odb: $(FLOW_STAMPS)/6_place | $(FLOW_BUILD)/5_pdn.odb
 	$(call FLOW_STAGE,6_place,6_place)
+	$(FLOW_BUILT)
 
 # ============================================================================
 # Checks and reports
@@ -74,16 +107,22 @@ $(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/5_pdn.odb flow/6_place.tcl $(FLOW_COMMO
 
 timing: $(FLOW_BUILD)/reports/timing_place.txt
 
-$(FLOW_BUILD)/reports/timing_place.txt: $(FLOW_BUILD)/6_place.odb flow/timing.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_BUILD)/reports/timing_place.txt: $(FLOW_STAMPS)/timing | $(FLOW_BUILD)/6_place.odb
 	$(call FLOW_STAGE,timing_w,timing,TIMING_MODE=w)
 	$(call FLOW_STAGE,timing_n,timing,TIMING_MODE=n)
 	$(call FLOW_STAGE,timing_shift,timing,TIMING_MODE=shift)
 	cat $(FLOW_BUILD)/reports/timing_place_w.txt $(FLOW_BUILD)/reports/timing_place_n.txt \
 	  $(FLOW_BUILD)/reports/timing_place_shift.txt > $@
+	$(FLOW_BUILT)
 
-check-floorplan: $(PLACED_ODB) scripts/check_floorplan.py
+check-floorplan: $(PLACED_ODB)
 	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py \
 	  $(PLACED_ODB) $(FLOW_BUILD)/3_floorplan.odb flow/config.mk flow/festoon_rse.pins
+
+picture: $(PLACED_ODB)
+	openroad -no_splash -no_init -exit -python scripts/layout_picture.py dump \
+	  $(PLACED_ODB) $(FLOW_BUILD)/reports/placed.json
+	$(if $(PYTHON_EXE),,$(error PYTHON_EXE names no Python with the klayout module))$(PYTHON_EXE) scripts/layout_picture.py render $(FLOW_BUILD)/reports/placed.json runs/placed.png
 
 pin-order:
 	python3 flow/pin_order.py rtl/festoon_rse.sv > flow/festoon_rse.pins

@@ -16,8 +16,9 @@ sta::redirect_file_begin $report
 puts "Mode $mode, slow corner, ideal clocks, placement parasitics"
 puts ""
 report_worst_slack -max
-report_tns
+report_tns -max
 report_worst_slack -min
+report_tns -min
 puts ""
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end

@@ -30,7 +30,23 @@ MASTERS = {
 }
 SETTINGS = ["CORE_UTILIZATION", "UTILIZATION_TOLERANCE", "DIE_ASPECT_RATIO", "SRAM_CHANNEL",
             "HALO_PIN_EDGE", "HALO_OTHER_EDGE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-            "PIN_LAYER"]
+            "PIN_LAYER", "SCAN_CHAINS"]
+
+# Supply straps may take this share of Metal5 over an SRAM and over the rest
+# of the core, so that signals keep most of their only layer across the macros
+MACRO_METAL5_SHARE = 0.20
+CORE_METAL5_SHARE = 0.12
+
+# The only flops left out of the chains: the glitch-free mux's enable flops
+# and the reset synchronizers of its two source clocks
+PLAIN_FLOPS = [
+    "u_clock_mux/enable_n_meta", "u_clock_mux/enable_n_sync",
+    "u_clock_mux/enable_w_meta", "u_clock_mux/enable_w_sync",
+    "u_reset_sync_n/stage1", "u_reset_sync_n/stage2",
+    "u_reset_sync_w/stage1", "u_reset_sync_w/stage2",
+]
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+LOCKUP = "sg13g2_dllrq_"
 
 
 class Check:
@@ -95,6 +111,149 @@ def macro_role(inst):
             match = re.search(role + r"\D*(\d+)", name)
             return role, int(match.group(1)) if match else 0
     return None, None
+
+
+def is_flop(inst):
+    master = inst.getMaster()
+    return master.findMTerm("CLK") is not None and master.findMTerm("Q") is not None
+
+
+def register_name(inst):
+    return inst.getName().split("$")[0]
+
+
+def chain_sinks(net, through=None):
+    """Scan inputs, lockup latches and output ports that a net reaches through buffers"""
+    sinks = []
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+        master = inst.getMaster().getName()
+        if master.startswith(BUFFERS) and pin == "A":
+            output = inst.findITerm("X").getNet()
+            if output is not None:
+                sinks += chain_sinks(output, iterm)
+        elif pin == "SCD":
+            sinks.append(("flop", inst, through or iterm))
+        elif master.startswith(LOCKUP) and pin == "D":
+            sinks.append(("latch", inst, through or iterm))
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out"):
+            sinks.append(("port", bterm, through))
+    return sinks
+
+
+def driven_by_port(net, port):
+    """Whether a net is driven by a port, through buffers only"""
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(BUFFERS):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
+def check_scan(block, chain_count, check):
+    flops = [inst for inst in block.getInsts() if is_flop(inst)]
+    plain = sorted(register_name(inst) for inst in flops if inst.findITerm("SCD") is None)
+    scan = {inst.getName(): inst for inst in flops if inst.findITerm("SCD") is not None}
+    print(f"flops: {len(scan)} scan, {len(plain)} plain")
+    check.expect(plain == sorted(PLAIN_FLOPS),
+                 f"plain flops are {plain}, not exactly {sorted(PLAIN_FLOPS)}")
+
+    enables = {}
+    for name, inst in scan.items():
+        net = inst.findITerm("SCE").getNet()
+        if net is None:
+            enables[name] = False
+            continue
+        key = net.getName()
+        if key not in enables:
+            enables[key] = driven_by_port(net, "scan_en")
+        enables[name] = enables[key]
+    off_enable = [name for name in scan if not enables[name]]
+    check.expect(not off_enable, f"{len(off_enable)} scan flops do not shift on scan_en, "
+                                 f"such as {off_enable[:3]}")
+
+    visited = set()
+    lengths = []
+    latches = 0
+    for chain in range(chain_count):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        check.expect(port is not None and port.getNet() is not None, f"scan_in[{chain}] is not connected")
+        if port is None or port.getNet() is None:
+            continue
+        net, count, last, ended, problem = port.getNet(), 0, None, None, None
+        for _ in range(len(scan) + chain_count + 2):
+            sinks = chain_sinks(net)
+            if len(sinks) != 1:
+                problem = f"chain {chain} forks or stops after {count} flops ({len(sinks)} scan loads)"
+                break
+            kind, item, through = sinks[0]
+            if kind == "port":
+                ended = item.getName()
+                break
+            if kind == "latch":
+                latches += 1
+                net = item.findITerm("Q").getNet()
+            else:
+                if item.getName() in visited:
+                    problem = f"chain {chain} passes {item.getName()} twice"
+                    break
+                visited.add(item.getName())
+                count += 1
+                last = (item, through)
+                net = item.findITerm("Q").getNet()
+            if net is None:
+                problem = f"chain {chain} stops at {item.getName()}"
+                break
+        check.expect(problem is None, problem or "")
+        check.expect(problem is not None or ended == f"scan_out[{chain}]",
+                     f"chain {chain} from scan_in[{chain}] ends at {ended}")
+        lengths.append(count)
+
+        # The chain output must not hang on a synchronizer's first stage
+        if last is not None:
+            inst, through = last
+            loads = [iterm for iterm in inst.findITerm("Q").getNet().getITerms()
+                     if not iterm.isOutputSignal() and iterm.getMTerm().getName() != "SCD"
+                     and iterm != through]
+            first_stage = (len(loads) == 1 and is_flop(loads[0].getInst())
+                           and loads[0].getMTerm().getName() == "D")
+            check.expect(not first_stage, f"chain {chain} ends on the first stage {inst.getName()}")
+    print(f"chains: {lengths}, lockup latches {latches}")
+    check.expect(len(visited) == len(scan),
+                 f"{len(scan) - len(visited)} scan flops are on no chain")
+    if lengths:
+        check.expect(max(lengths) - min(lengths) <= max(lengths) // 50 + 1,
+                     f"chain lengths {lengths} differ by more than 2%")
+    check.expect(latches == 1, f"{latches} lockup latches on the chains, not 1")
+
+    # A Verilog netlist cannot hold a cell and a wire of one name
+    clashes = sorted({inst.getName() for inst in block.getInsts()} & {net.getName() for net in block.getNets()})
+    check.expect(not clashes, f"{len(clashes)} cells share a name with a net, such as {clashes[:3]}")
+
+
+def metal5_share(shapes, box):
+    """Share of a box covered by supply wires on Metal5, taken row by row"""
+    x0, y0, x1, y1 = box
+    edges = sorted({y0, y1} | {y for shape in shapes for y in shape[1::2] if y0 < y < y1})
+    covered = 0.0
+    for low, high in zip(edges, edges[1:]):
+        spans = sorted((max(s[0], x0), min(s[2], x1)) for s in shapes
+                       if s[1] <= low and s[3] >= high and s[0] < x1 and s[2] > x0)
+        width, reach = 0.0, x0
+        for start, end in spans:
+            if end > reach:
+                width += end - max(start, reach)
+                reach = end
+        covered += width * (high - low)
+    return covered / ((x1 - x0) * (y1 - y0))
 
 
 def main(argv):
@@ -276,6 +435,40 @@ def main(argv):
     stored = [block.getMinRoutingLayer(), block.getMaxRoutingLayer()]
     expected = [tech.findLayer("Metal1").getRoutingLevel(), tech.findLayer("Metal5").getRoutingLevel()]
     check.expect(stored == expected, f"database routes signals on levels {stored}, not {expected}")
+
+    # Metal5 straps in every channel, and sparse over the SRAMs and the core
+    straps = {"VDD": [], "VSS": []}
+    for name in straps:
+        net = block.findNet(name)
+        check.expect(net is not None, f"no supply net {name}")
+        if net is None:
+            continue
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "Metal5":
+                    straps[name].append((um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())))
+    for upper, lower in ((("history", 0), ("history", 1)), (("history", 2), ("history", 3)),
+                         (("coefficient", 0), ("coefficient", 1)), (("map", 0), ("map", 1))):
+        x0, y0 = boxes[lower][0], boxes[lower][3]
+        x1, y1 = boxes[upper][2], boxes[upper][1]
+        for name, shapes in straps.items():
+            across = [s for s in shapes if s[1] >= y0 and s[3] <= y1 and s[0] <= x0 + other_halo
+                      and s[2] >= x1 - other_halo]
+            check.expect(bool(across), f"no {name} strap on Metal5 crosses the channel of {upper[0]} {upper[1]}")
+    every = straps["VDD"] + straps["VSS"]
+    for key, box in sorted(boxes.items()):
+        share = metal5_share(every, box)
+        print(f"Metal5 supply share over {key[0]} {key[1]}: {100 * share:.1f}%")
+        check.expect(share <= MACRO_METAL5_SHARE,
+                     f"supply straps take {100 * share:.1f}% of Metal5 over {key[0]} {key[1]}")
+    logic = (boxes[("history", 0)][2] + other_halo, cy0, boxes[("map", 0)][0] - other_halo,
+             boxes[("channel_list", 0)][1] - other_halo)
+    share = metal5_share(every, logic)
+    print(f"Metal5 supply share over the standard-cell core: {100 * share:.1f}%")
+    check.expect(0 < share <= CORE_METAL5_SHARE,
+                 f"supply straps take {100 * share:.1f}% of Metal5 over the standard-cell core")
+
+    check_scan(block, int(settings["SCAN_CHAINS"]), check)
     return report(check)
 
 

@@ -71,21 +71,23 @@ Total                                                                           
 
 Every sample passes the units in the order of the table above. The FFT bins leave in bit-reversed order and each carries its
 bin index, which forms the map address, so no reorder buffer is needed. The FFT delay lines are flops. The latencies are
-given below in clk_core cycles. Entries marked TBD are fixed by the RTL and are entered here at RTL freeze. No check in the
-testbench depends on them.
+given below in clk_core cycles, as the RTL sets them. No check in the testbench depends on them, except the retune latency.
 
 =====================================  ============================================================================
 Stage                                  Latency
 =====================================  ============================================================================
 Pins to ``s_valid`` (``dfe_input``)    1 cycle, the pin register
-``s_valid`` to ``c_valid``             3 or more cycles, exact value **TBD**
+``s_valid`` to ``c_valid``             10 cycles (at least 3 are required)
 (``channelizer``)
 ``fft64``                              The bins of a frame leave one per sample slot while the next frame enters,
-                                       the last after the next 64 samples, plus **TBD** pipeline cycles
-``power_unit``                         **TBD** cycles
-``raster_map``                         **TBD** cycles from ``p_valid`` to the map write
-``sorter``                             512 cycles for the map at one entry per cycle, plus **TBD** pipeline cycles
-``candidate_out``                      **TBD** cycles from the list copy to the first ``cand_tvalid``
+                                       20 cycles after the input sample that pushes each one out (bin position 0
+                                       with the frame's own index-63 input, the others with inputs 0 to 62 of the
+                                       next frame)
+``power_unit``                         9 cycles from ``f_valid`` to ``p_valid``
+``raster_map``                         5 cycles from ``p_valid`` to the map write (read, capture, add, write)
+``sorter``                             512 cycles for the map at one entry per cycle, list ready 7 cycles after
+                                       the last read
+``candidate_out``                      1 cycle from the list copy to the first ``cand_tvalid``
 Dwell's last sample to ``rt_valid``    4 cycles (input register, dwell compare, issue, output register), limit 6
 =====================================  ============================================================================
 
@@ -609,6 +611,11 @@ Core at 52%                                                         2.558
 ====================================  ======  ====================  ==========
 
 A core of 2,098 x 1,220 um holds this area, and with the margin the die is 2,133 x 1,255 um (1.700:1).
+
+The first synthesis at ``SORT_DEPTH`` 8, with scan flops, ties and clock gates, has 792,305 um2 of standard cells, which
+with the 533,224 um2 of macros gives a core of 2,098.08 x 1,217.16 um and a die of 2,133.60 x 1,254.96 um (1.700:1,
+margins snapped to the site and row grids) at 51.91% utilization (run r04 in ``runs/``). These figures stand until RTL
+freeze.
 
 8.2 Macro placement
 -------------------

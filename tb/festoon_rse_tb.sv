@@ -346,12 +346,11 @@ module festoon_rse_tb;
   int           rt_accepted = 0;
   bit           rt_waiting = 1'b0;
   int           rt_wait = 0;
-  int           rt_rise_cycle   [0:RETUNE_LIMIT-1];
-  int           rt_accept_cycle [0:RETUNE_LIMIT-1];
   int           rt_latency_worst = 0;
   bit           rt_latency_exact = 1'b1;
 
   ready_mode_t  rt_mode = READY_HIGH;
+  bit           rt_block = 1'b0;
   ready_mode_t  cand_mode = READY_HIGH;
   bit           cand_hold = 1'b0;
 
@@ -416,9 +415,6 @@ module festoon_rse_tb;
     int last_sample;
     int latency;
     index = rt_accepted;
-    if (index >= RETUNE_LIMIT)
-      return;
-    rt_rise_cycle[index] = core_cycle;
     if (index >= retunes_expected) begin
       fail($sformatf("retune %0d issued, the case has %0d", index, retunes_expected));
       return;
@@ -445,9 +441,8 @@ module festoon_rse_tb;
     int index;
     index = rt_accepted;
     rt_accepted++;
-    if (index >= retunes_expected || index >= RETUNE_LIMIT)
+    if (index >= retunes_expected)
       return;
-    rt_accept_cycle[index] = core_cycle;
     if (rt_data !== rt_mem[index])
       fail($sformatf("retune %0d: rt_data %010h, expected %010h", index, rt_data, rt_mem[index]));
     if (index > 0 && index - 1 < dwells_expected) begin
@@ -637,6 +632,8 @@ module festoon_rse_tb;
       if (hold != 0 && case_sent - first < hold)
         allowed = 1'b0;
     end
+    if (rt_block)
+      allowed = 1'b0;
     if (rt_mode == READY_RANDOM) begin
       random_level = burst_step(0);
       // The first retune meets the first frame end early, so it is never delayed.
@@ -1062,8 +1059,8 @@ module festoon_rse_tb;
       if (address == ADDR_SCAN_CFG)
         scan_cfg_setting = data;
       if (address >= ADDR_COEF && address < ADDR_LIST) begin
-        coef_image[(address - ADDR_COEF) >> 2] = data;
-        coef_known[(address - ADDR_COEF) >> 2] = 1'b1;
+        coef_image[8'((address - ADDR_COEF) >> 2)] = data;
+        coef_known[8'((address - ADDR_COEF) >> 2)] = 1'b1;
       end
     end
     if (!ctrl_setting[3])
@@ -1326,22 +1323,29 @@ module festoon_rse_tb;
     fresh_start();
     apply_setup();
 
-    // stop a scan in W
+    // STOP with a retune waiting on rt_valid
     begin_scan();
-    wait_case_samples(stream_length / 3);
-    set_phase("stop in W");
+    wait_case_samples(int'(dwell_end_mem[2]) - 1);
+    rt_block = 1'b1;
+    wait (rt_waiting);
+    set_phase("stop in W with a retune waiting");
     reg_write(ADDR_CTRL, ctrl_setting | CTRL_STOP);
     stream_kind = STREAM_OFF;
     stream_finished = 1'b1;
     reg_read(ADDR_STATUS, status);
-    if (status[0])
-      fail($sformatf("STATUS %08h shows BUSY after STOP", status));
+    if (status[0] || status[1])
+      fail($sformatf("STATUS %08h after STOP with a retune waiting", status));
+    core_cycles(200);
+    reg_read(ADDR_STATUS, status);
+    if (status[1] || !rt_valid)
+      fail($sformatf("STATUS %08h, rt_valid %b, with the retune still waiting", status, rt_valid));
+    rt_block = 1'b0;
     wait_idle("after STOP");
     core_cycles(200);
     if (lists_received != 0)
       fail("a list came out of the stopped band");
-    if (rt_waiting)
-      fail("retune still pending at IDLE");
+    if (rt_waiting || rt_accepted != 4)
+      fail($sformatf("%0d retunes accepted by IDLE after STOP, expected 4", rt_accepted));
     reg_expect(ADDR_BAND_COUNT, 32'd1, 32'hFFFF_FFFF, "BAND_COUNT after STOP");
     reg_expect(ADDR_DROPPED, 32'd0, 32'hFFFF_FFFF, "DROPPED after STOP");
     scan_armed = 1'b0;
@@ -1382,7 +1386,24 @@ module festoon_rse_tb;
     finish_scan();
     cand_mode = READY_HIGH;
 
-    // a scan back in W
+    // STOP after the last dwell discards the band still filling
+    begin_scan();
+    wait_case_samples(int'(dwell_end_mem[dwells_expected - 1]) + 1);
+    core_cycles(8);
+    set_phase("stop in W after the last dwell");
+    reg_write(ADDR_CTRL, ctrl_setting | CTRL_STOP);
+    stream_kind = STREAM_OFF;
+    stream_finished = 1'b1;
+    wait_idle("after STOP with the last frame in flight");
+    core_cycles(200);
+    if (lists_received != 0)
+      fail("a list came out of a band stopped before its last frame");
+    if (rt_accepted != retunes_expected)
+      fail($sformatf("%0d retunes accepted, expected %0d", rt_accepted, retunes_expected));
+    scan_armed = 1'b0;
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+
+    // the stale frame leaves the FFT during this scan and must stay ignored
     begin_scan();
     finish_scan();
   endtask
@@ -1607,6 +1628,53 @@ module festoon_rse_tb;
     reg_write(ADDR_STATUS, STATUS_START_ERROR);
   endtask
 
+  // A core reset lands at a later clk_w edge of a register access in each round.
+  task automatic core_reset_sweep();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [1:0]  response;
+    bit          aborted;
+    bit          reading;
+    int          served;
+
+    set_phase("core reset sweep");
+    served = 0;
+    for (int step = 0; step < 36; step++) begin
+      address = ADDR_GAIN + 12'(4 * (20 + step));
+      reading = step % 3 == 2;
+      pattern = 32'h0000_6000 + 32'(step);
+      fork
+        if (reading)
+          axi_read(address, value, response, aborted);
+        else
+          axi_write(address, pattern, 4'hF, response, aborted);
+        begin
+          @(negedge clk_cfg);
+          #(period_w_ns * real'(step) + real'(random_range(0, 8137)) / 1000.0);
+          apply_reset(1'b1, 1'b0, RESET_MIN_NS);
+        end
+      join
+      if (aborted || (response != RESP_OKAY && response != RESP_SLVERR))
+        fail($sformatf("access to %03h across a core reset answered %02b", address, response));
+      if (response == RESP_OKAY)
+        served++;
+      if (reading && response == RESP_SLVERR && value != 0)
+        fail($sformatf("refused read of %03h returned %08h", address, value));
+      if (reading && response == RESP_OKAY && value != 32'h4000)
+        fail($sformatf("read of %03h across a core reset returned %08h", address, value));
+      cfg_cycles(5);
+      reg_expect(address, 32'h4000, 32'hFFFF_FFFF, "GAIN entry written across a core reset");
+      pattern = 32'h0000_7000 + 32'(step);
+      reg_write(ADDR_GAIN + 12'(4 * (56 + step % 8)), pattern);
+      reg_expect(ADDR_GAIN + 12'(4 * (56 + step % 8)), pattern, 32'hFFFF_FFFF, "GAIN entry after a core reset");
+      reg_expect(ADDR_STATUS, STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after a core reset");
+    end
+    $display("NOTE core reset sweep: %0d of 36 accesses served, the rest refused", served);
+    if (served == 0 || served == 36)
+      fail("the core reset sweep did not span the access");
+  endtask
+
   // A configuration reset lands at each clk_w edge of one coefficient write in turn.
   task automatic configuration_reset_sweep();
     logic [11:0] targets [0:1];
@@ -1641,7 +1709,7 @@ module festoon_rse_tb;
 
     for (int step = 0; step < 2 * span; step++) begin
       target = targets[step % 2];
-      slot = (target - ADDR_COEF) >> 2;
+      slot = int'((target - ADDR_COEF) >> 2);
       old_word = coef_image[slot];
       new_word = ~old_word;
       fork
@@ -1664,7 +1732,7 @@ module festoon_rse_tb;
       coef_image[slot] = value;
       for (int bit_index = 2; bit_index < 9; bit_index++) begin
         neighbour = target ^ (12'h1 << bit_index);
-        reg_expect(neighbour, coef_image[(neighbour - ADDR_COEF) >> 2], 32'hFFFF_FFFF,
+        reg_expect(neighbour, coef_image[8'((neighbour - ADDR_COEF) >> 2)], 32'hFFFF_FFFF,
                    $sformatf("COEF %03h after a reset during the write to %03h", neighbour, target));
       end
       reg_expect(ADDR_COEF, coef_image[0], 32'hFFFF_FFFF, "COEF word 0 after a configuration reset");
@@ -1802,6 +1870,7 @@ module festoon_rse_tb;
       end
     end
 
+    core_reset_sweep();
     configuration_reset_sweep();
 
     // clean scan after all of it

@@ -223,17 +223,17 @@ module festoon_rse_tb;
   logic [31:0] hold_mem      [0:RETUNE_LIMIT-1];
   logic [31:0] dwell_end_mem [0:RETUNE_LIMIT-1];
 
-  int setup_count;
-  int sample_words;
-  int stream_length;
-  int bands_expected;
-  int retunes_expected;
-  int dwells_expected;
-  int branch_offset;
-  int dropped_expected;
-  int short_expected;
-  int band_count_expected;
-  bit continuous;
+  int setup_count = 0;
+  int sample_words = 0;
+  int stream_length = 0;
+  int bands_expected = 0;
+  int retunes_expected = 0;
+  int dwells_expected = 0;
+  int branch_offset = 0;
+  int dropped_expected = 0;
+  int short_expected = 0;
+  int band_count_expected = 0;
+  bit continuous = 1'b0;
 
   function automatic int count_lines(string path);
     int    handle;
@@ -390,7 +390,7 @@ module festoon_rse_tb;
     end
   end
 
-  // Low bursts up to burst_low_max, high bursts up to 12 cycles.
+  // ready burst patterns
   function automatic bit burst_step(int channel);
     if (burst_left[channel] == 0) begin
       burst_level[channel] = next_random() % 3 != 0;
@@ -548,7 +548,7 @@ module festoon_rse_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Core-side edge: observe handshakes, then drive the next cycle
+  // Core-side clock edges
   // --------------------------------------------------------------------------
 
   function automatic void observe_core_edge();
@@ -1351,12 +1351,12 @@ module festoon_rse_tb;
     scan_armed = 1'b0;
     reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
 
-    // W to N, then a scan in N
+    // switch to N and scan
     switch_mode(1'b1);
     begin_scan();
     finish_scan();
 
-    // a MODE write while busy waits for IDLE
+    // deferred switch to W
     begin_scan();
     wait_case_samples(stream_length / 4);
     set_phase("deferred switch to W");
@@ -1386,7 +1386,7 @@ module festoon_rse_tb;
     finish_scan();
     cand_mode = READY_HIGH;
 
-    // STOP after the last dwell discards the band still filling
+    // STOP after the last dwell
     begin_scan();
     wait_case_samples(int'(dwell_end_mem[dwells_expected - 1]) + 1);
     core_cycles(8);
@@ -1403,7 +1403,7 @@ module festoon_rse_tb;
     scan_armed = 1'b0;
     reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
 
-    // the stale frame leaves the FFT during this scan and must stay ignored
+    // The stopped band's last frame leaves the FFT during this scan and must never be listed.
     begin_scan();
     finish_scan();
   endtask
@@ -1763,7 +1763,7 @@ module festoon_rse_tb;
     read_depth();
     apply_setup();
 
-    // core reset in mid-scan, during a read of a core register
+    // core reset during a read
     begin_scan();
     wait_case_samples(random_range(stream_length / 8, stream_length / 2));
     set_phase("core reset in mid-scan");
@@ -1778,7 +1778,7 @@ module festoon_rse_tb;
     if (aborted || !(response == RESP_OKAY && value == scan_cfg_setting || response == RESP_SLVERR && value == 0))
       fail($sformatf("SCAN_CFG read across the core reset: %02b %08h", response, value));
 
-    // accesses while the core is held in reset
+    // accesses during the core reset
     set_phase("accesses during the core reset");
     fork
       apply_reset(1'b1, 1'b0, 600.0);
@@ -1794,7 +1794,7 @@ module festoon_rse_tb;
     reg_expect(ADDR_GAIN + 12'd8, 32'h4000, 32'hFFFF_FFFF, "GAIN[2] after a write refused in reset");
     check_after_core_reset();
 
-    // configuration reset in mid-scan, during a channel-list write
+    // configuration reset during a list write
     apply_setup();
     reg_read(ADDR_LIST + 12'h7F8, list_word);
     begin_scan();
@@ -1819,7 +1819,7 @@ module festoon_rse_tb;
     irq_exact = short_expected == 0 && dropped_expected == 0;
     finish_scan();
 
-    // both resets in mid-scan, during a gain write
+    // both resets during a gain write
     begin_scan();
     wait_case_samples(random_range(stream_length / 8, stream_length / 2));
     set_phase("both resets in mid-scan");
@@ -1836,7 +1836,7 @@ module festoon_rse_tb;
     reg_expect(ADDR_GAIN + 12'd16, 32'h4000, 32'hFFFF_FFFF, "GAIN[4] after both resets");
     check_after_core_reset();
 
-    // minimum-length resets from random states
+    // minimum-length resets
     for (int round = 0; round < 3; round++) begin
       kind = (round + int'(plusarg_seed())) % 3;
       apply_setup();
@@ -1873,7 +1873,7 @@ module festoon_rse_tb;
     core_reset_sweep();
     configuration_reset_sweep();
 
-    // clean scan after all of it
+    // clean scan
     set_phase("clean scan after the resets");
     apply_setup();
     begin_scan();

@@ -129,3 +129,11 @@ scheme = "qualified"
 from   = ["u_config_regs.req_addr", "u_config_regs.req_wdata", "u_config_regs.req_write",
           "u_config_bridge.core_rdata"]
 reason = "held while the bridge request is open and taken on the synchronized toggle"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The sustained W run gives the activity; the N run matches *workload* too.
+[power]
+workload = "test=workload"

@@ -72,17 +72,17 @@ include scripts/switch_sim/switch_sim.mk
 ci: check-cases test-model function placed early check-floorplan
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(PLACED_ODB)
 
-# Sign-off: the signoff command on the final layout, then every own check.
-# Each own check runs even when an earlier one fails, and the target fails
-# at the end if any did.
+# Sign-off: the signoff command on the final layout, and every own check
+# beside it (they read the layout, not the sign-off's results). Each own
+# check runs even when an earlier one fails, and the target fails at the end
+# if the sign-off or any own check did.
 OWN_CHECKS     = check-floorplan scan-shift four-state clock-check switch-sim check-tm2 proofs
 OWN_CHECKS_BAD = $(addsuffix -bad,$(filter-out check-floorplan,$(OWN_CHECKS)))
 
 signoff: gds
 	@mkdir -p build/own_checks
-	@signoff run $(CONFIG) -j 8 > build/own_checks/signoff.log 2>&1; status=$$?; \
-	tail -1 build/own_checks/signoff.log; failed=""; \
-	test $$status -eq 0 || failed=" signoff"; \
+	@signoff run $(CONFIG) -j 8 --record > build/own_checks/signoff.log 2>&1 & signoff_pid=$$!; \
+	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/own_checks/$$check.log 2>&1; then \
 	    echo "own check $$check: PASS"; \
@@ -90,6 +90,9 @@ signoff: gds
 	    echo "own check $$check: FAIL (build/own_checks/$$check.log)"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
+	wait $$signoff_pid; status=$$?; \
+	tail -1 build/own_checks/signoff.log; \
+	test $$status -eq 0 || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 # Every own check must fail on its bad input

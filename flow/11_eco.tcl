@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] touchup.tcl]
 
 # The mode-by-mode hold repair of 8_repair.tcl serves here too
 set hold_procedures_only 1
@@ -56,8 +58,12 @@ proc reroute {odb} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
   set_placement_padding -global -left 1 -right 1
-  repair_design -slew_margin 25 -cap_margin 20
   global_route -start_incremental
+  repair_design -slew_margin 25 -cap_margin 20
+  # A sharper edge at an SRAM input raises the macro's hold time (run r19:
+  # 0.61 to 0.96 ns at A_DIN once a slew buffer went in), so hold in mode w
+  # is repaired again after the slew repair, on the same global routes
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_out/reports/congestion_eco_design.rpt
   report_check_types -max_slew -max_capacitance -max_fanout
@@ -69,25 +75,11 @@ proc reroute {odb} {
   global_connect
   check_placement -verbose
 
-  # Detailed route
-  detailed_route \
-    -output_drc $flow_out/reports/eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1
+  route_with_antenna_rounds eco
 
-  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-    if {![check_antennas -report_file $flow_out/reports/antennas_eco_$round.txt]} break
-    remove_fillers
-    repair_antennas
-    detailed_placement
-    filler_placement $::env(ROUTE_FILL_CELLS)
-    global_connect
-    detailed_route \
-      -output_drc $flow_out/reports/eco_drc_$round.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-      -verbose 1
+  if {$::env(ECO_TOUCHUP)} {
+    touch_up $::hold_corners
   }
-  check_antennas -report_file $flow_out/reports/antennas_eco.txt
 
   global_connect
   check_supply_pins
@@ -109,6 +101,7 @@ if {[info exists ::env(REPAIR_ROLE)]} {
 
 load_stage 10_route.odb $hold_corners
 set block [ord::get_db_block]
+rename_nets_apart
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layer_adjustments
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {

@@ -7,17 +7,9 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 11_eco.odb
 set block [ord::get_db_block]
 
-# Verilog keeps cells and nets in one name space. The tree stage named the
-# trunk and clk_cfg delay nets after their driving buffers, so each such net
-# takes a suffix before any netlist is written.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "Nets renamed apart from cells: $renamed"
+# Earlier stages rename nets apart from cells already; a name that still
+# clashes here is renamed too
+rename_nets_apart
 
 # The router's patches stay in the database, written ahead of any extraction
 write_db $flow_out/final.odb

@@ -943,4 +943,5 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
+rename_nets_apart
 save_stage 7_cts

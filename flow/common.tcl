@@ -26,6 +26,54 @@ proc save_stage {name} {
   puts "Saved $::flow_out/$name.odb"
 }
 
+# Verilog and SPEF keep cells and nets in one name space. The tree stage
+# names its trunk, H-tree and delay nets after their driving buffers, and
+# OpenSTA then reads a SPEF node "net:7" of such a net as pin 7 of the cell:
+# the node is dropped with STA-1652 and the net loses its wire (run r19: the
+# ECO saw 65 fF on H-tree nets that carry 264 fF). Each such net takes a
+# suffix before any parasitics are written.
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  puts "Nets renamed apart from cells: $renamed"
+  return $renamed
+}
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# Detailed route, then antenna repair while the checker still finds a
+# violation: each repair reruns the router's early passes. The diodes need
+# the fill cells out of the way while they are legalized. Reports are named
+# after the tag: TAG_drc.rpt, antennas_TAG_N.txt, antennas_TAG.txt.
+proc route_with_antenna_rounds {tag args} {
+  detailed_route \
+    -output_drc $::flow_out/reports/${tag}_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1 {*}$args
+  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    if {![check_antennas -report_file $::flow_out/reports/antennas_${tag}_$round.txt]} break
+    remove_fillers
+    repair_antennas
+    detailed_placement
+    filler_placement $::env(ROUTE_FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route \
+      -output_drc $::flow_out/reports/${tag}_drc_$round.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+      -verbose 1
+  }
+  check_antennas -report_file $::flow_out/reports/antennas_$tag.txt
+}
+
 # ============================================================================
 # Constraints
 # ============================================================================

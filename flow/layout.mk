@@ -45,3 +45,7 @@ export ANTENNA_MARGIN              = 15
 export ANTENNA_ROUNDS              = 3
 export ROUTE_FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# After its reroute the ECO repairs the routed block once more, on extracted
+# parasitics, and routes what changed in the same session (flow/touchup.tcl)
+export ECO_TOUCHUP                 = 1

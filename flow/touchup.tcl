@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# touchup.tcl : last repairs on the ECO's own wires, in the routing session
+# ----------------------------------------------------------------------------
+
+# The ECO routes the whole block again after its repairs, and what the new
+# wires break is small but real (run r19): a slew repair on the new global
+# routes sharpened the edges at coefficient SRAM inputs, whose hold time grows
+# with a sharp edge (0.61 to 0.96 ns), so that hold into A_DIN missed by
+# 0.24 ns; clock-gate enables missed setup by 0.26 ns; seven SRAM inputs
+# missed the slew limit by up to 47 ps. These are repaired on the routed
+# block, with parasitics extracted as sign-off extracts them, and the
+# detailed router, still holding the routed block, routes what changed.
+#
+# This runs in the session that routed the block. A routed database read
+# back into a new session did not route again here: the router stopped on
+# its own wires at off-grid SRAM pins and ports (DRT-1010, a non-orthogonal
+# wire); with those nets cleared it read the remaining wires with 490,000
+# violations (shorts and minimum area), so the touch-up stays in the session
+# whose router holds the wires it drew.
+
+proc touchup_state {label} {
+  set handle [open $::flow_out/reports/touchup.txt a]
+  puts $handle [format "%-9s setup %7.3f ns  hold %7.3f ns  (slow and fast corners, mode w, test nets free)" \
+    $label [sta::worst_slack -max] [sta::worst_slack -min]]
+  close $handle
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+proc touchup_extract {tag corners} {
+  foreach corner $corners {
+    extract_as_signoff $corner $::flow_out/${tag}_$corner.spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $::flow_out/${tag}_$corner.spef
+  }
+}
+
+proc touch_up {corners} {
+  set block [ord::get_db_block]
+  rename_nets_apart
+  file delete -force $::flow_out/reports/touchup.txt
+  touchup_extract touchup $corners
+  touchup_state before
+
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  # Unchanged cells stay where they are; only new and resized cells move
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.03 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+
+  set_placement_padding -global -left 1 -right 1
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] ||
+        [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "Touch-up: $added new or resized cells"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  touchup_state repaired
+
+  global_route -end_incremental -congestion_report_file $::flow_out/reports/congestion_touchup.rpt
+  filler_placement $::env(ROUTE_FILL_CELLS)
+  global_connect
+  route_with_antenna_rounds touchup
+
+  # The new wires extracted once more, for the record
+  touchup_extract touchup_routed $corners
+  touchup_state routed
+}

@@ -58,7 +58,12 @@ proc touch_up {corners} {
       $inst setPlacementStatus LOCKED
     }
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  # The new nets are timed on a placement estimate until they are routed.
+  # A buf_1 chosen on that estimate drove 390 um to an SRAM input at a
+  # 0.93 ns edge once routed (trial on r19's block), so the smallest buffer
+  # is left out here and the slew margin is that of the reroute's repair.
+  set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
+  repair_design -slew_margin 25 -cap_margin 20
   repair_timing -setup -setup_margin 0.03 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 
@@ -80,6 +85,7 @@ proc touch_up {corners} {
     }
   }
   check_placement -verbose
+  set_dont_use $::env(DONT_USE_CELLS)
   touchup_state repaired
 
   global_route -end_incremental -congestion_report_file $::flow_out/reports/congestion_touchup.rpt
@@ -87,7 +93,10 @@ proc touch_up {corners} {
   global_connect
   route_with_antenna_rounds touchup
 
-  # The new wires extracted once more, for the record
+  # The new wires extracted once more, for the record. In this session the
+  # figure can read worse than a new session's timing of the saved block
+  # (trial on r19: setup -0.679 ns here, +0.110 ns read afresh); sign-off
+  # and the clock check judge the saved block.
   touchup_extract touchup_routed $corners
   touchup_state routed
 }

@@ -28,6 +28,12 @@ proc touchup_state {label} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
+# The resizer takes its parasitics from the source last named. The routing
+# session estimated them from the global routes, and repair_design went on
+# re-estimating every net from those routes over the extracted values: in
+# run r20 it left six SRAM inputs over the slew limit (up to 0.707 ns) that
+# the extraction shows. With the source set to the detailed routes, the
+# repairs read the extraction and estimate only the nets they change.
 proc touchup_extract {tag corners} {
   foreach corner $corners {
     extract_as_signoff $corner $::flow_out/${tag}_$corner.spef
@@ -35,6 +41,7 @@ proc touchup_extract {tag corners} {
   foreach corner $corners {
     read_spef -corner $corner $::flow_out/${tag}_$corner.spef
   }
+  est::set_parasitics_src detailed_routing
 }
 
 proc touch_up {corners} {
@@ -93,10 +100,10 @@ proc touch_up {corners} {
   global_connect
   route_with_antenna_rounds touchup
 
-  # The new wires extracted once more, for the record. In this session the
-  # figure can read worse than a new session's timing of the saved block
-  # (trial on r19: setup -0.679 ns here, +0.110 ns read afresh); sign-off
-  # and the clock check judge the saved block.
+  # The new wires extracted once more, for the record. With the global
+  # routes as the source this figure read far worse than a new session's
+  # timing of the saved block (run r20: setup -0.563 ns here, +0.072 ns at
+  # sign-off); sign-off and the clock check judge the saved block.
   touchup_extract touchup_routed $corners
   touchup_state routed
 }

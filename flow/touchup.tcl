@@ -44,6 +44,65 @@ proc touchup_extract {tag corners} {
   est::set_parasitics_src detailed_routing
 }
 
+# An SRAM clock pin that arrives before every register clock pin of clk_core
+# sets the tree's skew (run r20: both map SRAMs at 1.866 ns, the earliest
+# register at 1.919 ns, skew 0.601 ns against 0.6). Sizing the pin's own
+# buffer down moved it by 8 to 13 ps only (buf_16 to buf_2, trial on r20),
+# so such a pin gets one more buffer beside it, up to two, until it arrives
+# no earlier than that register. A buffer that would take the pin's edge
+# past 0.19 ns at the slow corner (the stand-in for 150 ps at the typical
+# corner, as in the ECO's clock splits) is taken out again. The repairs
+# that follow see the later SRAM clock.
+proc balance_sram_clocks {} {
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports test_mode]
+  set earliest 1e30
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[lsearch [lmap clock [get_property $pin clocks] { get_name $clock }] clk_core] < 0} continue
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  if {$earliest >= 1e30} {
+    error "balance_sram_clocks: no register clocked by clk_core"
+  }
+  set handle [open $::flow_out/reports/touchup.txt a]
+  puts $handle [format "earliest register clock pin of clk_core: %.3f ns" $earliest]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set pin [get_pins $name/A_CLK]
+    set before [get_property $pin arrival_max_rise]
+    set added {}
+    while {[get_property $pin arrival_max_rise] < $earliest && [llength $added] < 2} {
+      set tag clk_sram_late_[string map {/ _} $name]_[llength $added]
+      set iterm [$inst findITerm A_CLK]
+      set net [$iterm getNet]
+      set box [$iterm getBBox]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] $tag]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 10000}]
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block ${tag}_net]
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      $iterm disconnect
+      $iterm connect $new_net
+      if {[get_property $pin slew_max_rise] > 0.19} {
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+        break
+      }
+      lappend added $tag
+    }
+    puts $handle [format "%-40s A_CLK %.3f -> %.3f ns, buffers added: %s" $name $before \
+      [get_property $pin arrival_max_rise] [expr {[llength $added] ? [join $added] : "none"}]]
+  }
+  close $handle
+  unset_case_analysis [get_ports test_mode]
+}
+
 proc touch_up {corners} {
   set block [ord::get_db_block]
   rename_nets_apart
@@ -55,6 +114,7 @@ proc touch_up {corners} {
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
   }
+  balance_sram_clocks
 
   remove_fillers
   global_route -start_incremental

@@ -59,7 +59,11 @@ proc reroute {odb} {
   estimate_parasitics -global_routing
   set_placement_padding -global -left 1 -right 1
   global_route -start_incremental
-  repair_design -slew_margin 25 -cap_margin 20
+  # The SRAM inputs' limit (0.595 ns) is the one that binds, and on long
+  # channel nets the detailed routes came out over 35% slower than these
+  # global routes (run r20: 0.707 ns where 0.446 was the target), so the
+  # margin is 40%.
+  repair_design -slew_margin 40 -cap_margin 20
   # A sharper edge at an SRAM input raises the macro's hold time (run r19:
   # 0.61 to 0.96 ns at A_DIN once a slew buffer went in), so hold in mode w
   # is repaired again after the slew repair, on the same global routes
@@ -264,6 +268,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$split} break
 }
 check_clock_loads
+balance_sram_clocks
 
 # ============================================================================
 # Design and setup

@@ -46,6 +46,9 @@ export ANTENNA_ROUNDS              = 3
 export ROUTE_FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# After its reroute the ECO repairs the routed block once more, on extracted
-# parasitics, and routes what changed in the same session (flow/touchup.tcl)
-export ECO_TOUCHUP                 = 1
+# After its reroute the ECO can repair the routed block once more, on
+# extracted parasitics, and route what changed in the same session
+# (flow/touchup.tcl). It is off: in runs r20 and r22 the second detailed
+# route left 42,296 Metal2, 4,073 Metal3 and 1,236 Metal4 minimum-area
+# markers in the sign-off's DRC, on nets it did not change.
+export ECO_TOUCHUP                 = 0

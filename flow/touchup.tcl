@@ -52,7 +52,8 @@ proc touchup_extract {tag corners} {
 # no earlier than that register. A buffer that would take the pin's edge
 # past 0.19 ns at the slow corner (the stand-in for 150 ps at the typical
 # corner, as in the ECO's clock splits) is taken out again. The repairs
-# that follow see the later SRAM clock.
+# that follow see the later SRAM clock. The ECO calls this on the routed
+# block's extraction, ahead of its repairs.
 proc balance_sram_clocks {} {
   set block [ord::get_db_block]
   set_case_analysis 0 [get_ports test_mode]
@@ -65,7 +66,7 @@ proc balance_sram_clocks {} {
   if {$earliest >= 1e30} {
     error "balance_sram_clocks: no register clocked by clk_core"
   }
-  set handle [open $::flow_out/reports/touchup.txt a]
+  set handle [open $::flow_out/reports/sram_clocks.txt w]
   puts $handle [format "earliest register clock pin of clk_core: %.3f ns" $earliest]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -114,7 +115,6 @@ proc touch_up {corners} {
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
   }
-  balance_sram_clocks
 
   remove_fillers
   global_route -start_incremental

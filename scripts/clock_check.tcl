@@ -149,6 +149,13 @@ while {[llength $queue]} {
     incr loads
     set inst [$iterm getInst]
     if {[sequential [$inst getMaster]]} continue
+    # A cell with no output pin, such as an antenna diode that the router's
+    # repair put on a clock net, is a load and drives nothing by design
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr outputs }
+    }
+    if {!$outputs} continue
     set driven 0
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue

@@ -529,7 +529,10 @@ allows. Below the centre tap the tree is designed rather than left to the stock 
 * each SRAM clock pin gets its own buffer on the ungated net of the leaf region that holds most of its capture
   registers (the net of the region's free registers, or the leaf tap with two more buffers in place of the gate and
   the builder's root), because an SRAM must see every clock edge, and the stage stops if a clock gate of the design
-  lies on an SRAM's clock path.
+  lies on an SRAM's clock path,
+* an SRAM clock pin that still arrives before every register clock pin of clk_core on the routed block's extraction
+  gets one more ``sg13g2_buf_8`` beside it in the ECO, up to two, so that no SRAM sets the tree's skew (the two map
+  SRAMs in runs r20 to r23).
 
 The trunk and H-tree run on Metal4 and Metal5 with double width and double spacing. Liberty's fanout limit of 8 holds on
 every clock net, and no clock cell is left without a load. The budget below is derived from the Liberty tables at the

@@ -7,33 +7,39 @@ mode w with 5% derates and the specification's uncertainty. Up to r04 they come 
 placement with ideal clocks. r05 is read with placement parasitics after the tree, r06, r07, r10, r13, r15 and r16 at
 global route (r13 to r16 with ideal clocks), r12 after repair, and r08 and r09 by the whole ``signoff run`` with
 extracted parasitics, where hold is the worst over the three modes and the slow, typical and fast corners. r17 is read
-by ``signoff run --only slack,electrical,clocks`` r18 by the whole run, and r19 by the slack, electrical, clock, equivalence and gate-simulation checks. r10 and r12 were built on the placement of r09. Area is the standard-cell area (scan flops, ties and clock
+by ``signoff run --only slack,electrical,clocks``, r18, r20 and r23 by the whole run (r20 and r23 through ``make
+signoff``, r20 from an empty build), r19 by the slack, electrical, clock, equivalence and gate-simulation checks, and r22
+by the whole run stopped during DRC. r22 reused r20's stages up to the detailed route. r10 and r12 were built on the placement of r09. Area is the standard-cell area (scan flops, ties and clock
 gates included; the nine macros add 533,224 um2), at the floorplan up to r04 and placed from r08 on.
 
-======  ==========================  ==============  =========  ========  =============  ========  =========  ============
-Run     Change                      Stage reached   WNS (ns)   TNS (ns)  Hold WNS (ns)  Overflow  DRC count  Area (um2)
-======  ==========================  ==============  =========  ========  =============  ========  =========  ============
-r00     channelizer, unit only      unit synthesis  +1.60      0         n/a            n/a       n/a        n/a
-r01     first flow, SORT_DEPTH 16   placement       -2.99      n/a       n/a            n/a       n/a        845,338
-r02     timing-driven placement     placement       +0.54      0         -0.56          n/a       n/a        845,338
-r03     SORT_DEPTH 8                placement       +0.15      0         -0.62          n/a       n/a        792,305
-r04     repair margin 0.3 ns        placement       +0.38      0         -0.62          n/a       n/a        792,305
-r05     clock tree trials           clock tree      not read   not read  not read       n/a       n/a        n/a
-r06     frozen RTL, 80 um channels  global route    not read   not read  not read       227       n/a        791,775
-r07     100 um channels             global route    -0.126     -0.145    -0.196         0         n/a        791,775
-r08     routed, no ECO              sign-off        -1.505     -14.08    -0.273         0         0          937,996
-r09     ECO on the routed block     sign-off        -0.945     -11.19    -0.156         0         0          942,673
-r10     designed clock tree         global route    -0.112     n/a       +0.053         0         n/a        n/a
-r11     switch simulation parasit.  simulation      n/a        n/a       n/a            n/a       n/a        n/a
-r12     hold in every mode          repair          +0.102     0         +0.042         n/a       n/a        n/a
-r13     channels open at both ends  global route    -0.508     n/a       n/a            0         n/a        n/a
-r14     product regions             placement       stopped    n/a       n/a            n/a       n/a        n/a
-r15     channelizer sums by side    global route    -0.670     -1.48     n/a            0         n/a        n/a
-r16     frozen outline, net trees   global route    +0.066     0         n/a            0         n/a        859,508
-r17     r16 routed, earlier tree    sign-off (part) -0.143     -1.45     -0.284         0         0          n/a
-r18     new tree, ECO second repair sign-off        -0.016     -0.016    -0.093         0         0          944,486
-r19     SRAM clocks ungated         sign-off (part) -0.260     -0.663    -0.237         0         n/a        n/a
-======  ==========================  ==============  =========  ========  =============  ========  =========  ============
+======  ===========================  ===============  =========  ========  =============  ========  =========  ============
+Run     Change                       Stage reached    WNS (ns)   TNS (ns)  Hold WNS (ns)  Overflow  DRC count  Area (um2)
+======  ===========================  ===============  =========  ========  =============  ========  =========  ============
+r00     channelizer, unit only       unit synthesis   +1.60      0         n/a            n/a       n/a        n/a
+r01     first flow, SORT_DEPTH 16    placement        -2.99      n/a       n/a            n/a       n/a        845,338
+r02     timing-driven placement      placement        +0.54      0         -0.56          n/a       n/a        845,338
+r03     SORT_DEPTH 8                 placement        +0.15      0         -0.62          n/a       n/a        792,305
+r04     repair margin 0.3 ns         placement        +0.38      0         -0.62          n/a       n/a        792,305
+r05     clock tree trials            clock tree       not read   not read  not read       n/a       n/a        n/a
+r06     frozen RTL, 80 um channels   global route     not read   not read  not read       227       n/a        791,775
+r07     100 um channels              global route     -0.126     -0.145    -0.196         0         n/a        791,775
+r08     routed, no ECO               sign-off         -1.505     -14.08    -0.273         0         0          937,996
+r09     ECO on the routed block      sign-off         -0.945     -11.19    -0.156         0         0          942,673
+r10     designed clock tree          global route     -0.112     n/a       +0.053         0         n/a        n/a
+r11     switch simulation parasit.   simulation       n/a        n/a       n/a            n/a       n/a        n/a
+r12     hold in every mode           repair           +0.102     0         +0.042         n/a       n/a        n/a
+r13     channels open at both ends   global route     -0.508     n/a       n/a            0         n/a        n/a
+r14     product regions              placement        stopped    n/a       n/a            n/a       n/a        n/a
+r15     channelizer sums by side     global route     -0.670     -1.48     n/a            0         n/a        n/a
+r16     frozen outline, net trees    global route     +0.066     0         n/a            0         n/a        859,508
+r17     r16 routed, earlier tree     sign-off (part)  -0.143     -1.45     -0.284         0         0          n/a
+r18     new tree, ECO second repair  sign-off         -0.016     -0.016    -0.093         0         0          944,486
+r19     SRAM clocks ungated          sign-off (part)  -0.260     -0.663    -0.237         0         n/a        n/a
+r20     ECO names apart, touch-up    sign-off         +0.072     0         +0.052         0         47,609     944,312
+r21     touch-up without buf_1       ECO (stopped)    n/a        n/a       n/a            n/a       n/a        n/a
+r22     touch-up on extraction       sign-off (part)  -0.0125    -0.0125   +0.052         0         not run    n/a
+r23     no touch-up, SRAM clocks     sign-off         +0.261     0         +0.048         0         0          944,866
+======  ===========================  ===============  =========  ========  =============  ========  =========  ============
 
 Each run's record:
 
@@ -51,6 +57,8 @@ Each run's record:
 - ``r17_new_floorplan_routed.rst``: the new floorplan routed with the earlier tree.
 - ``r18_signoff.rst``: the sign-off run of the new floorplan and tree, and the SRAM clock fault it found.
 - ``r19_sram_clocks.rst``: the corrected SRAM clocks, with a partial sign-off run.
+- ``r20_eco_parasitics.rst``: the ECO's lost clock-tree parasitics, the touch-up after routing and its DRC fault, and
+  the runs r20 to r23.
 
-Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r19 is ``routed.png``, and the figures that
+Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r23 is ``routed.png``, and the figures that
 the sign-off's record check holds later runs to are in ``signoff.csv`` (written by ``signoff run --record``).

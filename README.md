@@ -8,59 +8,65 @@ SG13G2 at 122.88 MHz (slow corner), with nine SRAM macros. The specification is 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and the chip integration notes in
 `doc/integration.rst`.
 
-![Routed layout, run r19](runs/routed.png)
+![Routed layout, run r23](runs/routed.png)
 
-## Status
+## Release 1.0
 
-The design is not signed off. Two runs of the current floorplan and clock tree stand. Run r18 (`runs/r18_signoff.rst`),
-built from commit f7010dd, went through the whole `signoff run signoff/festoon_rse.toml`: **SIGNOFF FAIL**, with 22
-checks passing, DRC (main and stricter antenna decks) and LVS among them. Its equivalence and gate-level checks found
-eight SRAM clock pins hung behind clock gates by the tree stage. Run r19 (`runs/r19_sram_clocks.rst`), built from commit
-a322085 with that corrected, passes equivalence and every gate-level run, and was taken through the slack, electrical,
-clock, equivalence, RTL and gate-simulation checks only (verdict of that partial run: SIGNOFF FAIL on slack and
-electrical). DRC, LVS, power and IR drop have not been run on r19. Each figure below names its run; those of r09 come
-from the first full pass (commit 841ca95).
+Release 1.0 is the commit that carries this README. Its flow and checks are those of commit a23c88e; the commits after it
+change documents and records only. **It is not signed off**: the last whole sign-off run, r23, gives SIGNOFF FAIL with 27
+checks passing and one failing, electrical (five slew and two capacitance pins, listed under Open below); the own clock
+check misses one figure by 0.2 ps. Every figure below names the run that made it.
+
+Run r23 (`runs/r20_eco_parasitics.rst`) is `make signoff` on commit 7203ce4: the sign-off command (`signoff run
+signoff/festoon_rse.toml -j 8 --record`) and every own check, on a layout whose stages from the clock tree on were built
+at that commit and whose synthesis, scan and placement come from run r20, which built everything from an empty `build/`
+on commit 27b6e78 with the same inputs to those stages. Commit a23c88e changed only the own clock check, which was run
+again on r23's layout with it. A `make signoff` from an empty `build/` on commit a23c88e (run r24) was started in the
+same session; its result is not part of this release's figures unless a later commit records it.
 
 The RTL was frozen at commit bdd89ff. The die outline at freeze is 2,133.60 x 1,254.96 um (2,677,582.66 um2), the core
-2,098.08 x 1,217.16 um (specification, section 8.1), and it is now a setting of the floorplan stage. One RTL change
-followed, with its reason from a run: the channelizer's pair and sum registers are split by multiplier side, with an
-unchanged output (specification, section 13).
+2,098.08 x 1,217.16 um (specification, section 8.1), and it is a setting of the floorplan stage. One RTL change followed,
+with its reason from a run: the channelizer's pair and sum registers are split by multiplier side, with an unchanged
+output (specification, section 13).
 
 Closed:
 
 - Specification, interface, design review (R1 to R18 and F1 to F7 for the revised floorplan) and integration notes.
 - Reference model and its twelve generated cases; 41 self-checks pass.
-- RTL at full size, `SORT_DEPTH` 8, 38,826 cells at synthesis (37,778 before the change of section 13); Icarus, Verilator and Yosys all read it.
+- RTL at full size, `SORT_DEPTH` 8, 40,917 cells at synthesis by the sign-off's count (38,826 by the flow's count
+  without buffers); Icarus, Verilator and Yosys all read it.
 - Testbench: twelve runs and two extra reset runs (`reset_random`, `reset_sweep`), all BENCH PASS; the reset
   requirements are mapped to runs in `tb/README.rst`. Coverage 99.83% of lines and 99.57% of branches. Mutants 30 of 30
   and 17 of 20 in control logic caught; the three survivors are proved equivalent at the outputs (`make proofs`).
 - Flow from synthesis to GDS in own stages, each saving a database. The SRAM stack stands 200 um off the west core edge
   with its channels open at both ends and its capture registers fixed at the pins (runs r13 to r16). The clock tree is
   an H-tree to 32 leaf regions with clock gates cloned per region (run r10). Hold is repaired in w, n and shift at the
-  slow and fast corners (run r12). Control nets (scan_en, resets) are balanced buffer trees.
-- Sign-off checks that pass on r18: lock, design, size, structure, crossings, placement, parasitics, antenna, corners,
-  grid, bench, coverage, routing, constrained, clocks, exceptions, sdc, macros, LVS, DRC (0 markers, main and stricter
-  antenna decks), mutants and goals.
-- Own checks that pass on r18: floorplan (1,283 checks), scan shift of the final netlist (8 chains), four-state reset
-  simulation of the RTL and the final netlist (each reset alone, modes w and n), TopMetal2 (0 shapes), mutant proofs.
-  The mode-switch simulation passes on r18 at both corners and eight offsets, its parasitics now extracted as
-  sign-off extracts (run r11). Each own check has a `-bad` target that was run once and saw the check fail.
-- Hand-off views (`make views`), each read back by its consumer: LEF against the GDS pins, Liberty per mode and corner
-  within 2 ps of flat timing, SPEF per corner with every connected net annotated, a plain SDC per mode and corner, the
-  netlists and the pin order (built on r09).
+  slow and fast corners (run r12). Control nets (scan_en, resets) are balanced buffer trees. The ECO times the clock
+  tree with its wires (its nets were named after cells and lost their parasitics until r20) and repairs hold again
+  after its last slew repair (runs r20 to r23).
+- Sign-off checks that pass on r23: design, size, structure, equivalence, antenna, crossings, placement, parasitics,
+  slack (setup and hold in every mode and corner), corners, grid, bench, routing (0 router violations), clocks,
+  constrained, exceptions, sdc, coverage, power, LVS, macros, RTL, gate simulation, IR drop, mutants, DRC (3 of 3
+  items, 0 markers) and goals. The lock check is not applicable in a clone without the locked file beside it;
+  `signoff lock` in the project's checkout passes.
+- Own checks that pass on r23: floorplan, scan shift of the final netlist (8 chains), four-state reset simulation,
+  mode-switch simulation (16 of 16, slow and fast corners, eight offsets), TopMetal2 (0 shapes) and the mutant proofs.
+  The clock check passes every figure but one (Open). Each own check has a `-bad` target that was run once and saw the
+  check fail.
+- Hand-off views (`make views`) on r23, each read back by its consumer: LEF against the GDS pins, Liberty per mode and
+  corner equal to flat timing within the check's 2 ps, SPEF per corner with every net annotated, a plain SDC per mode and corner, the
+  netlists and the pin order (`doc/integration.rst`, section 6.4).
 
-Open (`signoff/pending`, figures of r19 unless named):
+Open (`signoff/pending`, figures of r23):
 
-- Setup in w at the slow corner: -0.260 ns, 5 endpoints, the enables of the channelizer's cloned clock gates (r18:
-  -0.016 ns, one endpoint).
-- Hold in w and n: -0.237 ns slow, -0.198 ns typical, -0.170 ns fast, 5 to 21 endpoints, all configuration write data
-  into the coefficient SRAMs' `A_DIN`, repaired by the ECO and taken back by its full reroute; shift -0.018 ns at the
-  fast corner on one scan path.
-- Slew: 7 SRAM input pins over at the slow corner (worst 0.643 ns against 0.595).
-- Power and IR drop: not run on r19 (on r18 their workload failed on the gated SRAM clocks).
-- Own clock check: clk_core skew 0.647 ns at the slow corner against 0.6, the earliest sink being map 0's clock pin.
-- A step that mends what the ECO's reroute leaves on its own wires (tried on r18, stopped by DRT-1010), a clean
-  `make signoff` from an empty `build/`, and release 1.0.
+- Slew at the slow corner: five SRAM inputs over the limit of 0.595 ns, worst `u_history_2/A_DIN[42]` 0.640 ns, each
+  on a channel net of 500 to 650 um; capacitance: two pins over 300 fF (`u_channelizer/place19298/X` 311 fF,
+  `pair_low_i[20]` 309 fF). The ECO's last slew repair works on global routes, and these nets came out slower once
+  routed. A touch-up on the routed block, tried in runs r20 and r22, did not clear them, and its second detailed route
+  broke minimum-area rules by the thousand, so it is off. Three attempts are recorded in `runs/r20_eco_parasitics.rst`.
+- Own clock check: the merge cell's rise and fall are 50.2 ps apart against 50 ps (0.118 and 0.168 ns at the slow
+  corner), in every run since r18; the or2 of the next size gives the same (trial on r22).
+- Release run: `make signoff` from an empty `build/` on the release's flow (run r24), started, not recorded here.
 
 ## Targets
 
@@ -68,26 +74,27 @@ The targets below are the specification's. Measured figures name the run that ma
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Setup, modes w, n, shift, slow and fast corners | no negative slack | w slow -0.260 ns (5 endpoints, TNS -0.663 ns); n and shift met; fast corner met in every mode | r19 (r18: -0.016 ns, 1 endpoint) |
-| Hold, modes w, n, shift | no negative slack | w and n -0.237 ns slow, -0.198 ns typical, -0.170 ns fast (5 to 21 endpoints); shift -0.018 ns fast (1 endpoint) | r19 (r18: -0.091 ns, shift met) |
-| Static IR drop, each rail | 3% or less | VDD 0.11%, VSS 0.15% at 57.9 mW, feed points every 150 um under assumed TopMetal2 straps (not run on r18, see Status) | r09 |
-| Signal routing | Metal5 and below | Metal2 to Metal5, 0 router violations (r18 and r19); 0 DRC markers and LVS clean on r18 | r18, r19 |
-| clk_core skew, w and n | 0.6 ns or less | 0.647 ns slow, 0.336 ns fast (w and n) | r19, `make clock-check` (r18: 0.547 ns) |
-| Insertion delay | 2.7 ns or less, w and n within 0.2 ns | 2.513 ns (w), 2.520 ns (n) slow; 1.135 / 1.136 ns fast; w and n within 0.007 ns | r19, `make clock-check` |
-| clk_cfg against clk_core | within 0.3 ns | +0.066 ns slow | r19, `make clock-check` (r18: +0.313 ns) |
-| SRAM clock against its capture registers | 0.3 ns or less | within 0.19 ns, on ungated nets | r19, `make clock-check` |
-| Clock fanout, clock-pin slew at typical | 8, 150 ps | 8, 126 ps | r19, `make clock-check` |
+| Setup, modes w, n, shift, slow, typical and fast corners | no negative slack | met in every mode and corner; w +0.261 ns slow, +2.088 typical, +2.734 fast; n +1.634 slow; shift +3.650 slow | r23 |
+| Hold, modes w, n, shift | no negative slack | met in every mode and corner; worst +0.048 ns (shift, fast); w and n +0.051 fast, +0.115 typical, +0.209 slow | r23 |
+| Slew and capacitance | Liberty limits | 5 SRAM inputs over at the slow corner (worst 0.640 ns against 0.595), 2 pins over 300 fF (311 and 309 fF); fanout met | r23 |
+| Static IR drop, each rail | 3% or less | VDD 0.08% (0.95 mV), VSS 0.09% (1.04 mV) at 54.5 mW, 240 feed points a rail under the assumed TopMetal2 straps (`doc/integration.rst`, section 3.2) | r23 |
+| Signal routing | Metal5 and below | Metal2 to Metal5, 0 router violations by the sign-off's routing check; LVS clean; DRC 0 markers (r20 and r22, with the touch-up: 47,609) | r23 |
+| clk_core skew, w and n | 0.6 ns or less | 0.549 ns slow, 0.271 ns fast (w and n) | r23, `make clock-check` |
+| Insertion delay | 2.7 ns or less, w and n within 0.2 ns | 2.468 ns (w), 2.478 ns (n) slow; 1.101 / 1.102 ns fast; w and n within 0.010 ns | r23, `make clock-check` |
+| clk_cfg against clk_core | within 0.3 ns | +0.086 ns slow, -0.005 ns fast, in the mean | r23, `make clock-check` |
+| SRAM clock against its capture registers | 0.3 ns or less | -0.156 to +0.074 ns, on ungated nets | r23, `make clock-check` |
+| Clock fanout, clock-pin slew at typical | 8, 150 ps | 8, 140 ps | r23, `make clock-check` |
+| Mux cells' rise against fall | within 50 ps | merge 50.2 ps (0.118 / 0.168 ns), gate 26 ps, test mux 34 ps (slow) | r23, `make clock-check` |
 | Utilization at the floorplan | 52% | 52.50% on the frozen outline after the RTL change of section 13 | r16, `make check-floorplan` |
 | Die aspect | 1.7:1, long side south | 2,133.60 x 1,254.96 um, 1.700:1 | r16 |
-| Mode switch W to N to W, final netlist | no clk_core phase shorter than clk_w's | no shorter phase at 8 offsets at the slow (reference 4.013 ns, distortion 0.056 ns) and fast corner (4.047 ns, 0.022 ns); table in `runs/excerpts/switch_sim_r18.txt` | r18, `make switch-sim` |
+| Mode switch W to N to W, final netlist | no clk_core phase shorter than clk_w's | no shorter phase at 8 offsets at the slow corner (reference 4.013 ns, duty distortion 0.056 ns) and the fast corner (4.047 ns, 0.022 ns), 16 of 16; table in `runs/excerpts/switch_sim_r23.txt` | r23, `make switch-sim` |
 | Retune latency, rt_ready high | 6 core cycles or less | 4 | `+test=workload` |
 | Sorter rate | 1 map entry per cycle | 1.0 | `+test=workload` |
 | Sustained throughput | 4 cycles per sample in w, 8 in n | 4 (w), 8 (n) | `+test=workload`, `+test=workload_n` |
-| Size | about 33,000 cells | 38,826 at synthesis, SORT_DEPTH 8 | r16 |
+| Size | about 33,000 cells | 38,826 at synthesis without buffers (40,917 by the sign-off's count), SORT_DEPTH 8; 53,883 cells placed and routed, without fill | r16, r23 |
 
-Cell area grew from 807,433 um2 at the floorplan to 944,486 um2 in r18 (+17%; r09 +19%): clock tree 70,400 um2
-(89,100 in r09), control-net trees 27,200, design repair 25,600, hold 9,800 (20,200), antenna diodes 1,300
-(`runs/r13_r16_sram_stack.rst` breaks down r09 the same way).
+Cell area grew from 807,433 um2 at the floorplan to 944,866 um2 in r23 (+17%; r18 944,486, r09 942,673 um2), with the
+nine macros adding 533,224 um2 (`runs/r13_r16_sram_stack.rst` breaks the growth down by class for r09 and r18).
 
 ## Test command
 
@@ -121,9 +128,9 @@ targets with `scripts/check_floorplan.py`, and shifts patterns through every sca
 | `cases`, `check-cases`, `test-model` | regenerate, compare and self-check the model's test cases |
 | `bench`, `mutants`, `function` | function checks through `signoff` (`function` adds coverage) |
 | `synth`, `scan`, `floorplan`, `pins`, `pdn`, `placed` | flow stages up to placement, each saving a database in `build/flow/` |
-| `cts`, `repair`, `grt`, `route`, `eco`, `final`, `gds` | clock tree to GDS (`build/flow/final.odb`, `final.gds`) |
+| `cts`, `repair`, `grt`, `route`, `eco`, `final`, `gds` | clock tree to GDS (`build/flow/final.odb`, `final.gds`); `ECO_TOUCHUP` in `flow/layout.mk` turns on the touch-up after the ECO's reroute (off, see Known weaknesses) |
 | `early`, `check-floorplan` | early sign-off and the floorplan check on the placed database |
-| `signoff` | the whole sign-off run, then every own check; fails if any of them fails |
+| `signoff` | the whole sign-off run (`--record`) with every own check beside it; fails if any of them fails |
 | `own-checks-bad` | each own check on its bad input, which must make it fail |
 | `scan-shift`, `four-state`, `clock-check`, `switch-sim`, `check-tm2`, `proofs` | the own checks one by one, with `-bad` twins |
 | `views`, `views-check-bad` | hand-off views in `build/views/out`, each read back (LEF, Liberty per mode and corner, netlists, SPEF, SDC, pin order); the read-back checks on bad views |
@@ -139,14 +146,15 @@ a test shows it or the design changes for a reason of its own.
 
 | Item | What is missing |
 |---|---|
-| SRAM clocks in r18 | eight SRAM clock pins hung behind clock gates; found by sign-off's equivalence and gate simulation, not by the own clock check, which measures arrival only. The tree stage is corrected and stops on such a pin; r19 passes equivalence and gate simulation, but has not been through the whole sign-off |
+| SRAM clocks in r18 | eight SRAM clock pins hung behind clock gates; found by sign-off's equivalence and gate simulation, not by the own clock check, which measures arrival only. The tree stage is corrected and stops on such a pin; r19, r20 and r23 pass equivalence and gate simulation |
 | Placement estimate of the clock tree | the tree stage reads insertion 0.25 ns above the routed extraction (2.71 against 2.46 ns in r18), so clk_cfg's delay chain is set with an allowance taken from r18 |
-| Merge cell | the kit's `sg13g2_or2_1` rises and falls 52 to 56 ps apart on a sharp edge; the layout slows its input edge to reach 50 ps, with no margin (r18) |
-| ECO routing | the ECO routes the whole block again after its repairs; an incremental route of the changed nets stopped with DRT-1010 on wires read back from the routed database (r18), so what the reroute leaves (r18: one setup and six hold endpoints, 20 slew pins) has no scripted last step yet |
+| Merge cell | the kit's `sg13g2_or2_1` rises and falls 52 to 56 ps apart on a sharp edge; the layout slows its input edge and reaches 50.0 to 50.2 ps (r18 to r23), just over the 50 ps target; `sg13g2_or2_2` gives the same (trial on r22) |
+| ECO routing | the ECO routes the whole block again after its repairs, and nothing repairs the block on its final wires: in a new session the router stops on its own wires read back (DRT-1010 at off-grid SRAM pins; with those nets cleared, 490,000 violations), and in the routing session its second route drops minimum-area shapes by the thousand (r20, r22). What the reroute leaves in r23 is five SRAM-input slews and two capacitance pins (`runs/r20_eco_parasitics.rst`) |
+| Timing inside the routing session | after the touch-up's detailed route, OpenSTA in the same session read setup 0.6 ns worse than sign-off on the saved block (r20, r22); the cause was not found, so no figure is taken from that session |
 | Uneven clearing of the clk_cfg holding registers by rst_cfg_n (review finding R17) | RTL and zero-delay gate simulation clear every bit at once |
 | SRAM contents after a core reset (R16) | specified as undefined and guarded by MEM_LOADED; no simulation reproduces the clock pulse itself |
 | Testbench from a random register state | the runs other than `reset_random` hold their resets from time 0, so a reset net that starts low sees no edge under `+verilator+rand+reset+2` and they fail in the first cycles (`tb/README.rst`) |
 | Mutant proofs | the scheduler proof holds `scan_en` at 0 and the register-port proof holds `test_mode` static; sign-off still lists the three survivors, since it takes no proof |
 | Four-state check | zero-delay, no scan mode; `scan_out` of the netlist is counted, not judged (`scripts/four_state/README.rst`) |
 | Scan shift simulation | zero-delay and two-state; capture and test coverage are not measured |
-| Hand-off views | built and read back on r09; the model arcs are copied from flat timing, so their agreement with it holds by construction (`doc/integration.rst`) |
+| Hand-off views | built and read back on r23; the model arcs are copied from flat timing, so their agreement with it holds by construction (`doc/integration.rst`) |

@@ -1,6 +1,6 @@
-=============================================================
-r20 to r23: the ECO's parasitics and a touch-up after routing
-=============================================================
+==============================================================================
+r20 to r24: the ECO's parasitics, a touch-up after routing and the release run
+==============================================================================
 
 Run r19 (layout from commit a322085) left three classes of sign-off misses that the ECO stage had repaired before its
 reroute or should have seen: hold into the coefficient SRAMs' ``A_DIN`` (-0.237 ns slow), setup into the enables of
@@ -164,3 +164,14 @@ estimates, 6 pins; r22, repairs on the extraction, still 6 pins, and in both its
 repair on the global routes with a 40% margin (r23: 5 pins, and 2 capacitance pins). What limits all three is the gap
 between a long channel net's global route and its detailed route, which only a repair on the final wires closes, and
 no working way to route such a repair was found here.
+
+Run r24: the release run
+========================
+
+``make signoff FLOW_CORES=8`` from a fresh clone of commit a23c88e (release 1.0) with an empty ``build/``, started early
+in the session, then ``make -j 2 views``. The flow took 68 minutes from synthesis to GDS (detailed route 1,264 s, ECO 1,623 s). Its final netlist is byte
+for byte r23's, and the sign-off gave r23's figures, item for item, and the figures that ``--record`` wrote equal r23's: SIGNOFF FAIL,
+27 checks passed, electrical failed (five slew and two capacitance pins), DRC 3 of 3 items in 4,136 s. Own checks:
+floorplan, scan shift, four-state, switch simulation (16 of 16), TopMetal2 and proofs pass; the clock check misses the
+merge cell's 50 ps alone (skew 0.549 ns, insertion 2.468 and 2.478 ns slow). Views: 25 views, all 34
+read-back checks passed. Excerpt: ``excerpts/signoff_r24.txt``.

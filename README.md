@@ -12,17 +12,16 @@ registers in `doc/interface.rst`, the design review in `doc/design_review.rst` a
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its flow and checks are those of commit a23c88e; the commits after it
-change documents and records only. **It is not signed off**: the last whole sign-off run, r23, gives SIGNOFF FAIL with 27
-checks passing and one failing, electrical (five slew and two capacitance pins, listed under Open below); the own clock
-check misses one figure by 0.2 ps. Every figure below names the run that made it.
+Release 1.0 is commit a23c88e. The commits after it complete its documents and records, and list the release run's open
+items in `signoff/pending`; they change no flow file, check or constraint. **It is not signed off**: its release run, r24, gives SIGNOFF FAIL with 27 checks passing and one
+failing, electrical (five slew and two capacitance pins, listed under Open below), and the own clock check misses one
+figure by 0.2 ps. Every figure below names the run that made it.
 
-Run r23 (`runs/r20_eco_parasitics.rst`) is `make signoff` on commit 7203ce4: the sign-off command (`signoff run
-signoff/festoon_rse.toml -j 8 --record`) and every own check, on a layout whose stages from the clock tree on were built
-at that commit and whose synthesis, scan and placement come from run r20, which built everything from an empty `build/`
-on commit 27b6e78 with the same inputs to those stages. Commit a23c88e changed only the own clock check, which was run
-again on r23's layout with it. A `make signoff` from an empty `build/` on commit a23c88e (run r24) was started in the
-same session; its result is not part of this release's figures unless a later commit records it.
+Run r24 (`runs/r20_eco_parasitics.rst`) is `make signoff` from a fresh clone of commit a23c88e with an empty `build/`:
+the whole flow, the sign-off command (`signoff run signoff/festoon_rse.toml -j 8 --record`) and every own check beside
+it, followed by `make views`. It reproduced run r23 (commit 7203ce4, whose flow is the same; a23c88e changed only the
+own clock check): the same final netlist byte for byte and the same sign-off figures. The tables below name r23, whose
+records came first; each of its figures is also r24's.
 
 The RTL was frozen at commit bdd89ff. The die outline at freeze is 2,133.60 x 1,254.96 um (2,677,582.66 um2), the core
 2,098.08 x 1,217.16 um (specification, section 8.1), and it is a setting of the floorplan stage. One RTL change followed,
@@ -66,7 +65,6 @@ Open (`signoff/pending`, figures of r23):
   broke minimum-area rules by the thousand, so it is off. Three attempts are recorded in `runs/r20_eco_parasitics.rst`.
 - Own clock check: the merge cell's rise and fall are 50.2 ps apart against 50 ps (0.118 and 0.168 ns at the slow
   corner), in every run since r18; the or2 of the next size gives the same (trial on r22).
-- Release run: `make signoff` from an empty `build/` on the release's flow (run r24), started, not recorded here.
 
 ## Targets
 

@@ -59,11 +59,11 @@ proc reroute {odb} {
   estimate_parasitics -global_routing
   set_placement_padding -global -left 1 -right 1
   global_route -start_incremental
-  # The SRAM inputs' limit (0.595 ns) is the one that binds, and on long
-  # channel nets the detailed routes came out over 35% slower than these
-  # global routes (run r20: 0.707 ns where 0.446 was the target), so the
-  # margin is 40%.
-  repair_design -slew_margin 40 -cap_margin 20
+  # The SRAM inputs' limit (0.595 ns) is the one that binds. With the fitted
+  # capacitance (flow/rc.tcl), one net in a hundred over 400 um still
+  # extracts 1.46 times its estimate (run r24), so the margins are 40% on
+  # slew and 35% on capacitance.
+  repair_design -slew_margin 40 -cap_margin 35
   # A sharper edge at an SRAM input raises the macro's hold time (run r19:
   # 0.61 to 0.96 ns at A_DIN once a slew buffer went in), so hold in mode w
   # is repaired again after the slew repair, on the same global routes

@@ -141,9 +141,10 @@ proc put_on_row {inst x y {mirror 0}} {
 #
 # An or2 falls through its series pull-up. With the sharp edge of a gate
 # right beside it, its fall is 52 ps slower than its rise at the slow corner.
-# The merge therefore stands CLOCK_MERGE_ROWS rows below the gates, whose
-# output wires then slow its input edge enough to bring the two within 50 ps,
-# for about 0.03 ns of delay.
+# The merge therefore stands CLOCK_MERGE_ROWS rows below the gates, so that
+# their output wires slow its input edge. Five rows (19 um) left 50.2 ps in
+# run r24. The kit's tables give 38 ps with 12 fF of wire on each gate, about
+# 18 rows, for 0.05 ns more through gate and merge.
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set site_width [$site getWidth]

@@ -5,6 +5,7 @@
 set flow_out $::env(FLOW_OUT)
 set project  [file normalize [file join [file dirname [info script]] ..]]
 file mkdir $flow_out/reports
+source [file join [file dirname [info script]] rc.tcl]
 
 # ============================================================================
 # Loading and saving
@@ -19,6 +20,7 @@ proc load_stage {odb {corners slow}} {
   }
   read_db $::flow_out/$odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_fitted_rc $corners
 }
 
 proc save_stage {name} {

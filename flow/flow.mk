@@ -10,7 +10,7 @@ FLOW_OUT    = $(abspath $(FLOW_BUILD))
 FLOW_CONFIG = $(abspath flow/config.mk)
 FLOW_RTL    = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
 FLOW_SDC    = $(wildcard constraints/festoon_rse_*.sdc)
-FLOW_COMMON = flow/common.tcl flow/net_trees.tcl flow/config.mk
+FLOW_COMMON = flow/common.tcl flow/rc.tcl flow/net_trees.tcl flow/config.mk
 FLOW_ORFS   = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_OUT)/orfs \
               RTL_DIR=$(abspath $(FLOW_RTL_DIR)) FLOW_OUT=$(FLOW_OUT) \
@@ -27,7 +27,7 @@ FINAL_GDS   = $(FLOW_BUILD)/final.gds
 FLOW_LAYOUT = flow/layout.mk constraints/festoon_rse_w.sdc $(FLOW_COMMON)
 
 .PHONY: synth scan floorplan pins pdn placed cts repair grt route eco final gds timing check-floorplan \
-        picture pin-order power-sources flow-clean
+        picture pin-order power-sources rc-fit flow-clean
 
 # ============================================================================
 # Content stamps
@@ -186,6 +186,15 @@ power-sources: $(FLOW_BUILD)/5_pdn.odb
 
 pin-order:
 	python3 flow/pin_order.py rtl/festoon_rse.sv > flow/festoon_rse.pins
+
+# Layer capacitance of the routed block fitted to the sign-off's parasitics,
+# the source of the values in flow/rc.tcl
+RC_FIT_SPEF ?= build/signoff/festoon_rse/parasitics/slow_1p08V_125C.spef
+rc-fit:
+	test -f $(FINAL_ODB) && test -f $(RC_FIT_SPEF)
+	RC_ODB=$(abspath $(FINAL_ODB)) RC_OUT=$(abspath $(FLOW_BUILD))/reports/layer_lengths.txt \
+	  openroad -no_splash -no_init -exit -python scripts/rc_fit/layer_lengths.py
+	$(PYTHON) scripts/rc_fit/fit.py $(FLOW_BUILD)/reports/layer_lengths.txt $(RC_FIT_SPEF)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -9,7 +9,7 @@
 export CLOCK_PORT_BUFFER     = sg13g2_buf_8
 export CLOCK_MERGE_CELL      = sg13g2_or2_1
 export CLOCK_TEST_MUX        = sg13g2_mux2_1
-export CLOCK_MERGE_ROWS      = 5
+export CLOCK_MERGE_ROWS      = 18
 export CLOCK_MAX_FANOUT      = 8
 export TRUNK_BUFFERS         = sg13g2_buf_8 sg13g2_buf_16
 export HTREE_BUFFERED        = 1 3 5

@@ -163,6 +163,18 @@ proc net_loads {net} {
   return $loads
 }
 
+# Mean position of the load pins in a list of {distance iterm} entries
+proc load_centroid {entries} {
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    lassign [center [[lindex $entry 1] getInst]] load_x load_y
+    set x [expr {$x + $load_x / [llength $entries]}]
+    set y [expr {$y + $load_y / [llength $entries]}]
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
 # A clock buffer's loads are split in two by position, and the far half goes
 # to a copy of the buffer placed among them. A buffer with one load is left
 # as it is, since the split would move that load and leave it driving nothing.
@@ -178,18 +190,15 @@ proc split_clock_buffer {buffer} {
     lassign [center [$iterm getInst]] x y
     lappend keyed [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm]
   }
-  set far [lrange [lsort -integer -index 0 $keyed] [expr {[llength $keyed] / 2}] end]
-  set x 0.0
-  set y 0.0
-  foreach entry $far {
-    lassign [center [[lindex $entry 1] getInst]] load_x load_y
-    set x [expr {$x + $load_x / [llength $far]}]
-    set y [expr {$y + $load_y / [llength $far]}]
-  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set near [lrange $keyed 0 [expr {$half - 1}]]
+  set far [lrange $keyed $half end]
+
   incr ::split_count
   set name "[$buffer getName]_split_$::split_count"
   set copy [odb::dbInst_create $::block [$buffer getMaster] $name]
-  $copy setLocation [expr {int($x)}] [expr {int($y)}]
+  $copy setLocation {*}[load_centroid $far]
   $copy setPlacementStatus PLACED
   [$copy findITerm A] connect [[$buffer findITerm A] getNet]
   set copy_net [odb::dbNet_create $::block "${name}_net"]
@@ -200,6 +209,11 @@ proc split_clock_buffer {buffer} {
     $iterm disconnect
     $iterm connect $copy_net
   }
+
+  # The buffer moves among the loads it keeps. Left where the tree builder
+  # put it, it drove its two nearest loads 130 um away at a 0.17 ns edge,
+  # the latest registers of run r25.
+  $buffer setLocation {*}[load_centroid $near]
   return 1
 }
 
@@ -268,6 +282,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$split} break
 }
 check_clock_loads
+delay_early_leaves
 balance_sram_clocks
 
 # ============================================================================

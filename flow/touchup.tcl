@@ -44,6 +44,23 @@ proc touchup_extract {tag corners} {
   est::set_parasitics_src detailed_routing
 }
 
+# A clock buffer (CTS_ROOT_BUF) named TAG at X Y, between a clock pin and
+# its net. Returns the buffer and its output net.
+proc buffer_clock_pin {iterm tag x y} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] $tag]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${tag}_net]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $iterm disconnect
+  $iterm connect $new_net
+  return [list $buffer $new_net]
+}
+
 # An SRAM clock pin that arrives before every register clock pin of clk_core
 # sets the tree's skew (run r20: both map SRAMs at 1.866 ns, the earliest
 # register at 1.919 ns, skew 0.601 ns against 0.6). Sizing the pin's own
@@ -79,15 +96,8 @@ proc balance_sram_clocks {} {
       set iterm [$inst findITerm A_CLK]
       set net [$iterm getNet]
       set box [$iterm getBBox]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] $tag]
-      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 10000}]
-      $buffer setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block ${tag}_net]
-      $new_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $new_net
-      $iterm disconnect
-      $iterm connect $new_net
+      lassign [buffer_clock_pin $iterm $tag [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 10000}]] \
+        buffer new_net
       if {[get_property $pin slew_max_rise] > 0.19} {
         $iterm disconnect
         $iterm connect $net
@@ -101,6 +111,62 @@ proc balance_sram_clocks {} {
       [get_property $pin arrival_max_rise] [expr {[llength $added] ? [join $added] : "none"}]]
   }
   close $handle
+  unset_case_analysis [get_ports test_mode]
+}
+
+# A few small leaf trees near the clock entry reach their registers well
+# ahead of the rest (run r25: two registers of the configuration bridge at
+# 1.974 ns, the first percentile at 2.101 ns, skew 0.625 ns against 0.6).
+# A leaf buffer whose every register arrives more than 20 ps before that
+# percentile gets one more buffer in front of it, once. The repairs that
+# follow see the later clock.
+proc delay_early_leaves {} {
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports test_mode]
+  set arrivals {}
+  set arrival_at [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[lsearch [lmap clock [get_property $pin clocks] { get_name $clock }] clk_core] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    dict set arrival_at [[sta::sta_to_db_pin $pin] getId] $arrival
+  }
+  if {[llength $arrivals] < 100} {
+    error "delay_early_leaves: [llength $arrivals] registers clocked by clk_core"
+  }
+  set arrivals [lsort -real $arrivals]
+  set floor [expr {[lindex $arrivals [expr {[llength $arrivals] / 100}]] - 0.02}]
+  set handle [open $::flow_out/reports/early_leaves.txt w]
+  puts $handle [format "registers of clk_core: %d, first percentile less 20 ps: %.3f ns" [llength $arrivals] $floor]
+
+  set early {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set latest ""
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![dict exists $arrival_at [$iterm getId]]} { set latest ""; break }
+      set arrival [dict get $arrival_at [$iterm getId]]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    if {$latest ne "" && $latest < $floor} {
+      lappend early [list $inst $latest]
+    }
+  }
+
+  foreach entry $early {
+    lassign $entry leaf latest
+    set tag clk_early_[string map {/ _ \\ _ [ _ ] _} [$leaf getName]]
+    set box [$leaf getBBox]
+    buffer_clock_pin [$leaf findITerm A] $tag [$box xMin] [$box yMin]
+    puts $handle [format "%-60s latest register %.3f ns, buffer %s" [$leaf getName] $latest $tag]
+  }
+  puts $handle "leaf buffers delayed: [llength $early]"
+  close $handle
+  puts "Early clock leaves: [llength $early] delayed"
   unset_case_analysis [get_ports test_mode]
 }
 

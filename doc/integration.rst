@@ -54,13 +54,13 @@ the block, so they are not in the timing models and the chip cannot see them. An
 pins comes out of their slack.
 
 The limits are listed below. Each is the least slack of the two kinds of path that such a skew shortens, over the slow
-and fast corners of the final layout (run r23, parasitics of the sign-off's extraction as ``make views`` writes them).
+and fast corners of the final layout (run r26, parasitics of the sign-off's extraction as ``make views`` writes them).
 
 =====================================  ==============================================================  ==================
 Skew at the pins, mode w               Paths that it shortens                                          Limit
 =====================================  ==============================================================  ==================
-clk_cfg later than clk_w               hold from clk_core to clk_cfg, setup from clk_cfg to clk_core   0.16 ns
-clk_cfg earlier than clk_w             hold from clk_cfg to clk_core, setup from clk_core to clk_cfg   0.44 ns
+clk_cfg later than clk_w               hold from clk_core to clk_cfg, setup from clk_cfg to clk_core   0.28 ns
+clk_cfg earlier than clk_w             hold from clk_cfg to clk_core, setup from clk_core to clk_cfg   0.40 ns
 =====================================  ==============================================================  ==================
 
 In mode n, clk_core runs on clk_n, which has no fixed phase to clk_cfg. The bridge then works through its handshakes
@@ -77,28 +77,27 @@ corner are listed below. The DFE budgets one insertion delay for both functional
 ==========================================================  =================  ======================================
 Figure                                                      Target             Measured
 ==========================================================  =================  ======================================
-clk_core insertion delay from clk_w (mode w)                2.7 ns or less     2.468 ns
-clk_core insertion delay from clk_n (mode n)                2.7 ns or less     2.478 ns
-Difference between w and n                                  0.2 ns or less     0.010 ns in the mean
-clk_cfg insertion delay against clk_core                    within 0.3 ns      +0.086 ns in the mean
-clk_core skew in each functional mode                       0.6 ns or less     0.549 ns
+clk_core insertion delay from clk_w (mode w)                2.7 ns or less     2.516 ns
+clk_core insertion delay from clk_n (mode n)                2.7 ns or less     2.490 ns
+Difference between w and n                                  0.2 ns or less     0.026 ns in the mean
+clk_cfg insertion delay against clk_core                    within 0.3 ns      +0.107 ns in the mean
+clk_core skew in each functional mode                       0.6 ns or less     0.457 ns
 ==========================================================  =================  ======================================
 
-The figures are the slow corner's on the final layout (run r23, ``make clock-check``). At the fast corner the insertion
-delay is 1.101 ns (w) and 1.102 ns (n) and the skew 0.271 ns. Each SRAM's clock lies within 0.16 ns of its capture
-registers at the slow corner. One figure of the clock check is missed: the merge cell ``sg13g2_or2_1`` rises in
-0.118 ns and falls in 0.168 ns, 50.2 ps apart against 50 ps (``signoff/pending``), so that clk_core's high phase is
-about 50 ps longer and its low phase 50 ps shorter than clk_w's at the slow corner.
+The figures are the slow corner's on the final layout (run r26, ``make clock-check``). At the fast corner the insertion
+delay is 1.108 ns (w) and 1.099 ns (n) and the skew 0.238 ns. Each SRAM's clock lies within 0.16 ns of its capture
+registers at the slow corner. The merge cell ``sg13g2_or2_1`` rises in 0.153 ns and falls in 0.193 ns at the slow
+corner, so that clk_core's high phase is about 40 ps longer and its low phase 40 ps shorter than clk_w's.
 
-The insertion delay of each clock pin, per mode and corner, as the timing models carry it (run r23, latest arrival at a
+The insertion delay of each clock pin, per mode and corner, as the timing models carry it (run r26, latest arrival at a
 register, no derates):
 
 =======  =========  =========  =========  =========  =========  =========
 Pin      w slow     w typ      w fast     n slow     n typ      n fast
 =======  =========  =========  =========  =========  =========  =========
-clk_w    2.468 ns   1.547 ns   1.101 ns   0.138 ns   0.086 ns   0.059 ns
-clk_n    0.138 ns   0.086 ns   0.059 ns   2.478 ns   1.550 ns   1.102 ns
-clk_cfg  2.345 ns   1.453 ns   0.993 ns   2.345 ns   1.453 ns   0.993 ns
+clk_w    2.516 ns   1.565 ns   1.108 ns   0.139 ns   0.086 ns   0.059 ns
+clk_n    0.137 ns   0.085 ns   0.058 ns   2.490 ns   1.551 ns   1.099 ns
+clk_cfg  2.430 ns   1.498 ns   1.020 ns   2.430 ns   1.498 ns   1.020 ns
 =======  =========  =========  =========  =========  =========  =========
 
 In each mode the unselected source pin reaches only the clock mux's own enable flops, hence its short figure. The shift
@@ -123,11 +122,11 @@ The rules that the chip and its software must keep are listed below.
   which are on no chain.
 - The test mux sits behind the glitch-free mux, so scan data can never gate clk_core.
 
-The switch was simulated on the final netlist of run r23 (``make switch-sim``), W to N to W, with delays from the
+The switch was simulated on the final netlist of run r26 (``make switch-sim``), W to N to W, with delays from the
 layout under the sign-off's extraction rules, at eight phase offsets of clk_n against clk_w and at the slow and fast
-corners. No clk_core phase was shorter than clk_w's shortest phase (4.013 ns at the slow corner, 4.047 ns at the fast
-corner, duty distortion of clk_w through the block 0.056 and 0.022 ns), and each handover left a low gap of at least
-12.3 ns. The table is ``runs/excerpts/switch_sim_r23.txt``.
+corners. No clk_core phase was shorter than clk_w's shortest phase (4.030 ns at the slow corner, 4.051 ns at the fast
+corner, duty distortion of clk_w through the block 0.039 and 0.018 ns), and each handover left a low gap of at least
+12.3 ns. The table is ``runs/excerpts/switch_sim_r26.txt``.
 
 3 Power
 =======
@@ -179,8 +178,8 @@ its supply pads to the TopMetal2 straps comes on top. ``make power-sources`` wri
 from the power grid into ``signoff/power_sources.toml``, as the ``sources.VDD`` and ``sources.VSS`` lists of the sign-off's
 power analysis.
 
-On run r23 the sign-off's static analysis with these feed points gave a worst drop of 0.95 mV on VDD (0.08%) and
-1.04 mV on VSS (0.09%), at a total power of 54.5 mW at the sign-off's power corner. The activity comes from a gate-level
+On run r26 the sign-off's static analysis with these feed points gave a worst drop of 1.00 mV on VDD (0.08%) and
+0.85 mV on VSS (0.07%), at a total power of 54.9 mW at the sign-off's power corner. The activity comes from a gate-level
 run without cell delays, so glitch power is left out.
 
 3.3 TopMetal2 check
@@ -295,8 +294,8 @@ the block's constraints and no driving cell. The chip's constraints supply these
 cells. Paths inside the block are not in the model. The block's sign-off times them on the flat layout in all three modes.
 
 A clock-to-output arc has one table for the latest and the earliest arrival. On the block's registered outputs the two
-paths are the same, and the earliest arrival that the chip gets with an early derate of 5% is at most 8 ps later than the
-flat block's (run r23, the outputs of the tables in ``build/views/summary.txt``, every mode and corner; r09: 3 ps).
+paths are the same, and the earliest arrival that the chip gets with an early derate of 5% is at most 7 ps later than the
+flat block's (run r26, the outputs of the tables in ``build/views/summary.txt``, every mode and corner; r09: 3 ps).
 
 5.4 Check against flat timing
 -----------------------------
@@ -304,31 +303,31 @@ flat block's (run r23, the outputs of the tables in ``build/views/summary.txt``,
 ``make views`` compares each model with the flat block's figures and fails if an arc of the model differs from its flat
 figure by more than 2 ps, or if a flat figure has no arc in the model. The fold itself stops where a flat figure lies more
 than 1 ns from the model's own, which would mean that the two count from different clock edges. An excerpt of mode w at the
-slow corner of run r23 is listed below. The column ``written`` is the arc as ``write_timing_model`` gives it and ``model``
+slow corner of run r26 is listed below. The column ``written`` is the arc as ``write_timing_model`` gives it and ``model``
 the arc of the hand-off model, both as the chip times them, with 5% derates on the delay arcs. ``flat`` is the flat
 block's figure. All values are in ns, the clock-to-output arcs at the load of the block's constraints.
 
 ============================================  =======  =======  =======
 Arc                                           Written  Model    Flat
 ============================================  =======  =======  =======
-dfe_sample[0] rise, setup to clk_w            -0.970   -0.834   -0.834
-dfe_sample[0] rise, hold to clk_w             1.056    1.206    1.206
-rt_ready rise, setup to clk_w                 0.950    1.169    1.169
-rt_ready rise, hold to clk_w                  0.560    0.748    0.748
-cfg_wdata[0] rise, setup to clk_cfg           -1.146   -1.012   -1.012
-cfg_wdata[0] rise, hold to clk_cfg            1.232    1.395    1.395
-clk_w to rt_valid rise, latest, 20 fF         3.839    3.898    3.898
-clk_w to rt_valid rise, earliest, 20 fF       3.473    3.527    3.519
-clk_w to cand_tdata[0] rise, latest, 50 fF    3.019    3.230    3.230
-clk_cfg to cfg_rdata[0] rise, latest, 20 fF   2.996    3.223    3.223
-clk_w insertion, latest                       2.424    2.468    2.468
-clk_cfg insertion, latest                     2.301    2.345    2.345
+dfe_sample[0] rise, setup to clk_w            -1.105   -0.975   -0.975
+dfe_sample[0] rise, hold to clk_w             1.189    1.343    1.343
+rt_ready rise, setup to clk_w                 0.459    0.661    0.661
+rt_ready rise, hold to clk_w                  0.701    0.888    0.888
+cfg_wdata[0] rise, setup to clk_cfg           -1.223   -1.081   -1.081
+cfg_wdata[0] rise, hold to clk_cfg            1.308    1.469    1.469
+clk_w to rt_valid rise, latest, 20 fF         3.772    3.831    3.831
+clk_w to rt_valid rise, earliest, 20 fF       3.413    3.466    3.460
+clk_w to cand_tdata[0] rise, latest, 50 fF    3.038    3.210    3.210
+clk_cfg to cfg_rdata[0] rise, latest, 20 fF   3.612    3.787    3.787
+clk_w insertion, latest                       2.472    2.516    2.516
+clk_cfg insertion, latest                     2.386    2.430    2.430
 ============================================  =======  =======  =======
 
 Over the arcs of the summary's tables (36 for each mode and corner in w and n, 28 in shift), the model as written would
-have been optimistic for the chip by up to 0.22 ns on setup checks, 0.19 ns on hold checks, 0.23 ns on clock-to-output
-delays and 0.04 ns on the insertion delay at the slow corner, and by up to 0.09 ns, 0.08 ns, 0.07 ns and 0.02 ns at the
-fast corner (run r23; r09, over all ports: 0.39, 0.32, 0.39 and 0.07 ns slow). The tables of every mode and corner stand in
+have been optimistic for the chip by up to 0.20 ns on setup checks, 0.19 ns on hold checks, 0.18 ns on clock-to-output
+delays and 0.04 ns on the insertion delay at the slow corner, and by up to 0.08 ns, 0.08 ns, 0.06 ns and 0.02 ns at the
+fast corner (run r26; r09, over all ports: 0.39, 0.32, 0.39 and 0.07 ns slow). The tables of every mode and corner stand in
 ``build/views/summary.txt``.
 
 The comparison shows that the models carry the flat block's figures. It does not time a model in a chip netlist, so it
@@ -433,7 +432,8 @@ SDC                OpenSTA ``read_sdc``       no helper script or reference pin,
 Liberty            OpenSTA ``read_liberty``   one cell with its clock pins, and the comparison of section 5.4
 =================  =========================  ===================================================================
 
-The SPEF check allows only drivers without a net, which are the outputs of the tree builder's dummy loads (444). The
+The SPEF check allows only drivers without a net, which are the outputs of the tree builder's dummy loads (none in run
+r26). The
 ``check_setup`` of the integrator's files is clean on clocks, endpoints and loops, and its input delay check finds exactly
 what it finds with the committed constraints: ``rst_core_n``, ``rst_cfg_n`` and ``scan_clk`` in w and n, which carry no
 clocked budget, and ``clk_cfg`` in shift.
@@ -442,15 +442,15 @@ clocked budget, and ``clk_cfg`` in shift.
 are a SPEF without the entry of one SRAM output net, constraints without clk_n, a model cut off half way, a model with one
 setup value changed, a netlist with one cell renamed and an abstract with one pin moved by 1 um.
 
-On run r23 the results were as listed below.
+On run r26 the results were as listed below.
 
 ======================  ======================================================================================
 Check                   Result
 ======================  ======================================================================================
 LEF                     2,133.60 x 1,254.96 um, 276 signal pins, supplies on TopMetal1
 LEF against GDS         336 pin shapes equal (Metal4 276, TopMetal1 60), labels in place
-Netlist                 53,883 cells of 54 masters linked
-Netlist, supplies       281,028 cells, all 562,065 supply pins on VDD and VSS
+Netlist                 54,114 cells of 54 masters linked
+Netlist, supplies       279,850 cells, all 559,709 supply pins on VDD and VSS
 SPEF                    every net annotated at each corner
 SDC                     760 figures (768 in shift) within 0.1 ps of the committed constraints at each corner
 Liberty                 every arc within 2 ps of flat timing (770 arcs in w, 766 in n, 776 in shift)
@@ -458,24 +458,13 @@ Liberty                 every arc within 2 ps of flat timing (770 arcs in w, 766
 
 ``make -j 2 views`` took 10 minutes from a clean folder on run r09, with 19 minutes of sessions in all: 23 s for the
 extraction, about 30 s for each set of constraints, 25 s for each model, 45 s for each flat timing and 10 to 20 s for
-each read-back. On run r23, beside the sign-off run, the step times were 22 s for the extraction, 22 to 35 s for each
-set of constraints and each model and 36 to 47 s for each flat timing.
+each read-back. On run r26, beside the sign-off run, the step times were 24 s for the extraction, 23 to 34 s for each
+set of constraints and each model and 37 to 45 s for each flat timing.
 
-7 What Is Not Signed Off
-========================
+7 Sign-off Status
+=================
 
-Release 1.0 is not signed off. The figures of this document come from run r23, whose sign-off run failed on one check
-and whose clock check missed one figure. The chip should know these before it uses the block.
-
-- Slew at the slow corner: five SRAM data and address inputs are driven with an edge slower than the SRAM's limit of
-  0.595 ns, the worst 0.640 ns at ``u_channelizer/u_history_2/u_macro/A_DIN[42]``. The SRAM's Liberty characterizes its
-  timing up to that limit only, so the setup and hold figures of these five pins, which all meet, rest on
-  an extrapolation of its tables. Two driver pins carry more than the 300 fF that their cells' Liberty allows (311 and
-  309 fF), with the same consequence for their own delay tables.
-- The merge cell of the clock mux rises and falls 50.2 ps apart at the slow corner against the 50 ps of the
-  specification, so clk_core's low phase is about 50 ps shorter than clk_w's. Every timing check of the block includes
-  it, and the mode-switch simulation (section 2.4) shows no clk_core phase shorter than clk_w's shortest.
-- The chip's TopMetal2 grid (section 3.2) is an assumption; the IR drop figures hold for it and for any grid that feeds
-  the block at least as well.
-
-The block's open items and their causes are listed in the project's ``signoff/pending`` and its README.
+The block is signed off at commit 6ad5f00. The figures of this document come from its sign-off run, r26, which gave
+SIGNOFF PASS with an empty pending list and in which every own check of the project passed. One assumption remains for
+the chip to keep: the TopMetal2 grid of section 3.2. The IR drop figures hold for it and for any grid that feeds the block
+at least as well.

@@ -556,7 +556,7 @@ each SRAM is held within 0.3 ns of its capture registers. The clk_cfg tree is de
 ``sg13g2_buf_2`` to clk_core's mean arrival within 0.3 ns, because the two are timed synchronously in w and the
 crossing paths would otherwise need hold buffers. The merge ``sg13g2_or2_1`` stands 18 rows (68 um) below the gates.
 Their output wires, about 12 fF each, slow its input edge to about 0.1 ns at the slow corner, and the kit's tables then
-put its rise and fall delays 38 ps apart against the 50 ps allowed. On a sharp edge they are 52 to 56 ps apart.
+put its rise and fall delays 38 ps apart against the 50 ps allowed (40 ps measured in run r26). On a sharp edge they are 52 to 56 ps apart.
 
 6.5 Clock domain crossings
 --------------------------

@@ -7,8 +7,8 @@ mode w with 5% derates and the specification's uncertainty. Up to r04 they come 
 placement with ideal clocks. r05 is read with placement parasitics after the tree, r06, r07, r10, r13, r15 and r16 at
 global route (r13 to r16 with ideal clocks), r12 after repair, and r08 and r09 by the whole ``signoff run`` with
 extracted parasitics, where hold is the worst over the three modes and the slow, typical and fast corners. r17 is read
-by ``signoff run --only slack,electrical,clocks``, r18, r20, r23 and r24 by the whole run (r20, r23 and r24 through
-``make signoff``, r20 and r24 from an empty build), r19 by the slack, electrical, clock, equivalence and gate-simulation checks, and r22
+by ``signoff run --only slack,electrical,clocks``, r18, r20 and r23 to r26 by the whole run (r20 and r23 to r26 through
+``make signoff``, r20 and r24 to r26 from an empty build), r19 by the slack, electrical, clock, equivalence and gate-simulation checks, and r22
 by the whole run stopped during DRC. r22 reused r20's stages up to the detailed route. r10 and r12 were built on the placement of r09. Area is the standard-cell area (scan flops, ties and clock
 gates included; the nine macros add 533,224 um2), at the floorplan up to r04 and placed from r08 on.
 
@@ -40,6 +40,8 @@ r21     touch-up without buf_1       ECO (stopped)    n/a        n/a       n/a  
 r22     touch-up on extraction       sign-off (part)  -0.0125    -0.0125   +0.052         0         not run    n/a
 r23     no touch-up, SRAM clocks     sign-off         +0.261     0         +0.048         0         0          944,866
 r24     release, empty build         sign-off         +0.261     0         +0.048         0         0          944,866
+r25     fitted wire capacitance      sign-off         +0.318     0         +0.021         0         0          948,740
+r26     ECO clock outliers           sign-off         +0.511     0         +0.037         0         0          949,657
 ======  ===========================  ===============  =========  ========  =============  ========  =========  ============
 
 Each run's record:
@@ -60,6 +62,8 @@ Each run's record:
 - ``r19_sram_clocks.rst``: the corrected SRAM clocks, with a partial sign-off run.
 - ``r20_eco_parasitics.rst``: the ECO's lost clock-tree parasitics, the touch-up after routing and its DRC fault, and
   the runs r20 to r24, r24 being the release run.
+- ``r25_r26_wire_capacitance.rst``: the wire capacitance fitted to the sign-off's extraction, the merge cell's input
+  edge, and the clock's outlying leaves; r26 is the sign-off run.
 
-Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r23 is ``routed.png``, and the figures that
+Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r26 is ``routed.png``, and the figures that
 the sign-off's record check holds later runs to are in ``signoff.csv`` (written by ``signoff run --record``).

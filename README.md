@@ -8,20 +8,21 @@ SG13G2 at 122.88 MHz (slow corner), with nine SRAM macros. The specification is 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and the chip integration notes in
 `doc/integration.rst`.
 
-![Routed layout, run r23](runs/routed.png)
+![Routed layout, run r26](runs/routed.png)
 
-## Release 1.0
+## Sign-off
 
-Release 1.0 is commit a23c88e. The commits after it complete its documents and records, and list the release run's open
-items in `signoff/pending`; they change no flow file, check or constraint. **It is not signed off**: its release run, r24, gives SIGNOFF FAIL with 27 checks passing and one
-failing, electrical (five slew and two capacitance pins, listed under Open below), and the own clock check misses one
-figure by 0.2 ps. Every figure below names the run that made it.
+Commit 6ad5f00 is signed off at festoon_rse. Its sign-off run, r26, is `make signoff` from a fresh clone with an empty
+`build/`: the whole flow, the sign-off command (`signoff run signoff/festoon_rse.toml -j 8 --record`) and every own
+check beside it, with `make views` run beside them. It gives SIGNOFF PASS with 28 checks passing and an empty `signoff/pending`,
+and every own check passes. Every figure below names the run that made it; `runs/r25_r26_wire_capacitance.rst` records
+r25 and r26. The commits after 6ad5f00 hold documents and records only.
 
-Run r24 (`runs/r20_eco_parasitics.rst`) is `make signoff` from a fresh clone of commit a23c88e with an empty `build/`:
-the whole flow, the sign-off command (`signoff run signoff/festoon_rse.toml -j 8 --record`) and every own check beside
-it, followed by `make views`. It reproduced run r23 (commit 7203ce4, whose flow is the same; a23c88e changed only the
-own clock check): the same final netlist byte for byte and the same sign-off figures. The tables below name r23, whose
-records came first; each of its figures is also r24's.
+Release 1.0 (commit a23c88e, run r24) was not signed off: five SRAM-input slews and two capacitance pins failed the
+electrical check, and the merge cell's rise and fall were 50.2 ps apart. Commit 6517db0 fitted the flow's wire
+capacitance to the sign-off's extraction (the kit gives Metal5 less than half of what this block extracts) and moved the
+merge cell's input wires to 18 rows. Its run r25 passed every slew and capacitance item and the merge cell, and missed
+clk_core skew (0.625 ns); commit 6ad5f00 balanced the clock's two outlying leaves in the ECO.
 
 The RTL was frozen at commit bdd89ff. The die outline at freeze is 2,133.60 x 1,254.96 um (2,677,582.66 um2), the core
 2,098.08 x 1,217.16 um (specification, section 8.1), and it is a setting of the floorplan stage. One RTL change followed,
@@ -41,30 +42,21 @@ Closed:
   with its channels open at both ends and its capture registers fixed at the pins (runs r13 to r16). The clock tree is
   an H-tree to 32 leaf regions with clock gates cloned per region (run r10). Hold is repaired in w, n and shift at the
   slow and fast corners (run r12). Control nets (scan_en, resets) are balanced buffer trees. The ECO times the clock
-  tree with its wires (its nets were named after cells and lost their parasitics until r20) and repairs hold again
-  after its last slew repair (runs r20 to r23).
-- Sign-off checks that pass on r23: design, size, structure, equivalence, antenna, crossings, placement, parasitics,
+  tree with its wires and repairs hold again after its last slew repair (runs r20 to r23). Wire capacitance in every
+  stage is fitted to the sign-off's extraction (`flow/rc.tcl`, `make rc-fit` on run r24).
+- Sign-off run r26: design, size, structure, equivalence, antenna, crossings, placement, parasitics, electrical,
   slack (setup and hold in every mode and corner), corners, grid, bench, routing (0 router violations), clocks,
-  constrained, exceptions, sdc, coverage, power, LVS, macros, RTL, gate simulation, IR drop, mutants, DRC (3 of 3
-  items, 0 markers) and goals. The lock check is not applicable in a clone without the locked file beside it;
+  constrained, exceptions, sdc, coverage, power, LVS, macros, RTL, gate simulation, IR drop, mutants, DRC (3 of 3 items,
+  0 markers) and goals pass. The lock check is not applicable in a clone without the locked file beside it;
   `signoff lock` in the project's checkout passes.
-- Own checks that pass on r23: floorplan, scan shift of the final netlist (8 chains), four-state reset simulation,
-  mode-switch simulation (16 of 16, slow and fast corners, eight offsets), TopMetal2 (0 shapes) and the mutant proofs.
-  The clock check passes every figure but one (Open). Each own check has a `-bad` target that was run once and saw the
-  check fail.
-- Hand-off views (`make views`) on r23, each read back by its consumer: LEF against the GDS pins, Liberty per mode and
-  corner equal to flat timing within the check's 2 ps, SPEF per corner with every net annotated, a plain SDC per mode and corner, the
-  netlists and the pin order (`doc/integration.rst`, section 6.4).
+- Own checks on r26: floorplan, scan shift of the final netlist (8 chains), four-state reset simulation, clock check,
+  mode-switch simulation (16 of 16, slow and fast corners, eight offsets), TopMetal2 (0 shapes) and the mutant proofs
+  pass. Each own check has a `-bad` target that was run once and saw the check fail.
+- Hand-off views (`make views`) on r26, each read back by its consumer: LEF against the GDS pins, Liberty per mode and
+  corner (one corner a session) equal to flat timing within the check's 2 ps, SPEF per corner with every net annotated,
+  a plain SDC per mode and corner, the netlists and the pin order (`doc/integration.rst`, section 6.4).
 
-Open (`signoff/pending`, figures of r23):
-
-- Slew at the slow corner: five SRAM inputs over the limit of 0.595 ns, worst `u_history_2/A_DIN[42]` 0.640 ns, each
-  on a channel net of 500 to 650 um; capacitance: two pins over 300 fF (`u_channelizer/place19298/X` 311 fF,
-  `pair_low_i[20]` 309 fF). The ECO's last slew repair works on global routes, and these nets came out slower once
-  routed. A touch-up on the routed block, tried in runs r20 and r22, did not clear them, and its second detailed route
-  broke minimum-area rules by the thousand, so it is off. Three attempts are recorded in `runs/r20_eco_parasitics.rst`.
-- Own clock check: the merge cell's rise and fall are 50.2 ps apart against 50 ps (0.118 and 0.168 ns at the slow
-  corner), in every run since r18; the or2 of the next size gives the same (trial on r22).
+Open: nothing that the sign-off or an own check measures. The known weaknesses below stay listed.
 
 ## Targets
 
@@ -72,27 +64,27 @@ The targets below are the specification's. Measured figures name the run that ma
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Setup, modes w, n, shift, slow, typical and fast corners | no negative slack | met in every mode and corner; w +0.261 ns slow, +2.088 typical, +2.734 fast; n +1.634 slow; shift +3.650 slow | r23 |
-| Hold, modes w, n, shift | no negative slack | met in every mode and corner; worst +0.048 ns (shift, fast); w and n +0.051 fast, +0.115 typical, +0.209 slow | r23 |
-| Slew and capacitance | Liberty limits | 5 SRAM inputs over at the slow corner (worst 0.640 ns against 0.595), 2 pins over 300 fF (311 and 309 fF); fanout met | r23 |
-| Static IR drop, each rail | 3% or less | VDD 0.08% (0.95 mV), VSS 0.09% (1.04 mV) at 54.5 mW, 240 feed points a rail under the assumed TopMetal2 straps (`doc/integration.rst`, section 3.2) | r23 |
-| Signal routing | Metal5 and below | Metal2 to Metal5, 0 router violations by the sign-off's routing check; LVS clean; DRC 0 markers (r20 and r22, with the touch-up: 47,609) | r23 |
-| clk_core skew, w and n | 0.6 ns or less | 0.549 ns slow, 0.271 ns fast (w and n) | r23, `make clock-check` |
-| Insertion delay | 2.7 ns or less, w and n within 0.2 ns | 2.468 ns (w), 2.478 ns (n) slow; 1.101 / 1.102 ns fast; w and n within 0.010 ns | r23, `make clock-check` |
-| clk_cfg against clk_core | within 0.3 ns | +0.086 ns slow, -0.005 ns fast, in the mean | r23, `make clock-check` |
-| SRAM clock against its capture registers | 0.3 ns or less | -0.156 to +0.074 ns, on ungated nets | r23, `make clock-check` |
-| Clock fanout, clock-pin slew at typical | 8, 150 ps | 8, 140 ps | r23, `make clock-check` |
-| Mux cells' rise against fall | within 50 ps | merge 50.2 ps (0.118 / 0.168 ns), gate 26 ps, test mux 34 ps (slow) | r23, `make clock-check` |
+| Setup, modes w, n, shift, slow, typical and fast corners | no negative slack | met in every mode and corner; w +0.511 ns slow, +2.017 typical, +2.656 fast; n +1.605 slow; shift +3.267 slow | r26 |
+| Hold, modes w, n, shift | no negative slack | met in every mode and corner; worst +0.037 ns (w and n, fast); w and n +0.092 typical, +0.168 slow; shift +0.048 fast | r26 |
+| Slew, capacitance and fanout | Liberty limits | met at every pin in every mode and corner; worst SRAM-input edge 0.435 ns against 0.595 at the slow corner | r26 |
+| Static IR drop, each rail | 3% or less | VDD 0.08% (1.00 mV), VSS 0.07% (0.85 mV) at 54.9 mW, 240 feed points a rail under the assumed TopMetal2 straps (`doc/integration.rst`, section 3.2) | r26 |
+| Signal routing | Metal5 and below | Metal2 to Metal5, 0 router violations by the sign-off's routing check; LVS clean; DRC 0 markers | r26 |
+| clk_core skew, w and n | 0.6 ns or less | 0.457 ns slow, 0.238 ns fast (w and n) | r26, `make clock-check` |
+| Insertion delay | 2.7 ns or less, w and n within 0.2 ns | 2.516 ns (w), 2.490 ns (n) slow; 1.108 / 1.099 ns fast; w and n within 0.026 ns in the mean | r26, `make clock-check` |
+| clk_cfg against clk_core | within 0.3 ns | +0.107 ns slow, +0.019 ns fast, in the mean | r26, `make clock-check` |
+| SRAM clock against its capture registers | 0.3 ns or less | -0.154 to +0.077 ns, on ungated nets | r26, `make clock-check` |
+| Clock fanout, clock-pin slew at typical | 8, 150 ps | 8, 134 ps | r26, `make clock-check` |
+| Mux cells' rise against fall | within 50 ps | merge 40 ps (0.153 / 0.193 ns, w) and 41 ps (n), gate 32 ps, test mux 33 ps (slow) | r26, `make clock-check` |
 | Utilization at the floorplan | 52% | 52.50% on the frozen outline after the RTL change of section 13 | r16, `make check-floorplan` |
 | Die aspect | 1.7:1, long side south | 2,133.60 x 1,254.96 um, 1.700:1 | r16 |
-| Mode switch W to N to W, final netlist | no clk_core phase shorter than clk_w's | no shorter phase at 8 offsets at the slow corner (reference 4.013 ns, duty distortion 0.056 ns) and the fast corner (4.047 ns, 0.022 ns), 16 of 16; table in `runs/excerpts/switch_sim_r23.txt` | r23, `make switch-sim` |
+| Mode switch W to N to W, final netlist | no clk_core phase shorter than clk_w's | no shorter phase at 8 offsets at the slow corner (reference 4.030 ns, duty distortion 0.039 ns) and the fast corner (4.051 ns, 0.018 ns), 16 of 16; table in `runs/excerpts/switch_sim_r26.txt` | r26, `make switch-sim` |
 | Retune latency, rt_ready high | 6 core cycles or less | 4 | `+test=workload` |
 | Sorter rate | 1 map entry per cycle | 1.0 | `+test=workload` |
 | Sustained throughput | 4 cycles per sample in w, 8 in n | 4 (w), 8 (n) | `+test=workload`, `+test=workload_n` |
-| Size | about 33,000 cells | 38,826 at synthesis without buffers (40,917 by the sign-off's count), SORT_DEPTH 8; 53,883 cells placed and routed, without fill | r16, r23 |
+| Size | about 33,000 cells | 38,826 at synthesis without buffers (40,917 by the sign-off's count), SORT_DEPTH 8; 54,114 cells placed and routed, without fill | r16, r26 |
 
-Cell area grew from 807,433 um2 at the floorplan to 944,866 um2 in r23 (+17%; r18 944,486, r09 942,673 um2), with the
-nine macros adding 533,224 um2 (`runs/r13_r16_sram_stack.rst` breaks the growth down by class for r09 and r18).
+Cell area grew from 807,433 um2 at the floorplan to 949,657 um2 in r26 (+18%; r24 944,866, r18 944,486, r09 942,673
+um2), with the nine macros adding 533,224 um2 (`runs/r13_r16_sram_stack.rst` breaks the growth down by class for r09 and r18).
 
 ## Test command
 
@@ -146,8 +138,10 @@ a test shows it or the design changes for a reason of its own.
 |---|---|
 | SRAM clocks in r18 | eight SRAM clock pins hung behind clock gates; found by sign-off's equivalence and gate simulation, not by the own clock check, which measures arrival only. The tree stage is corrected and stops on such a pin; r19, r20 and r23 pass equivalence and gate simulation |
 | Placement estimate of the clock tree | the tree stage reads insertion 0.25 ns above the routed extraction (2.71 against 2.46 ns in r18), so clk_cfg's delay chain is set with an allowance taken from r18 |
-| Merge cell | the kit's `sg13g2_or2_1` rises and falls 52 to 56 ps apart on a sharp edge; the layout slows its input edge and reaches 50.0 to 50.2 ps (r18 to r23), just over the 50 ps target; `sg13g2_or2_2` gives the same (trial on r22) |
-| ECO routing | the ECO routes the whole block again after its repairs, and nothing repairs the block on its final wires: in a new session the router stops on its own wires read back (DRT-1010 at off-grid SRAM pins; with those nets cleared, 490,000 violations), and in the routing session its second route drops minimum-area shapes by the thousand (r20, r22). What the reroute leaves in r23 is five SRAM-input slews and two capacitance pins (`runs/r20_eco_parasitics.rst`) |
+| Merge cell | the kit's `sg13g2_or2_1` rises and falls 52 to 56 ps apart on a sharp edge; 18 rows of gate output wire slow its input edge and bring it to 40 ps (r25, r26), where five rows left 50.2 ps (r18 to r24). The margin rests on that wire's capacitance |
+| ECO routing | the ECO routes the whole block again after its repairs, and nothing repairs the block on its final wires: in a new session the router stops on its own wires read back (DRT-1010 at off-grid SRAM pins; with those nets cleared, 490,000 violations), and in the routing session its second route drops minimum-area shapes by the thousand (r20, r22). The last slew repair therefore works on global routes, with the fitted wire capacitance and margins of 40% on slew and 35% on capacitance (`runs/r25_r26_wire_capacitance.rst`); in r26 the worst SRAM-input edge is well inside the limit, but no step checks the routed block before sign-off does |
+| Clock balance in the ECO | the splits and the delays of early leaves are decided on the extraction of the block before the ECO's reroute; the final skew (0.457 ns in r26) is read only by the clock check afterwards |
+| Fitted wire capacitance | fitted on r24's layout; on r26 `make rc-fit` gives each layer within 4% of the values in use (Metal5 0.177 against 0.184 fF/um). A later layout needs the same reading |
 | Timing inside the routing session | after the touch-up's detailed route, OpenSTA in the same session read setup 0.6 ns worse than sign-off on the saved block (r20, r22); the cause was not found, so no figure is taken from that session |
 | Uneven clearing of the clk_cfg holding registers by rst_cfg_n (review finding R17) | RTL and zero-delay gate simulation clear every bit at once |
 | SRAM contents after a core reset (R16) | specified as undefined and guarded by MEM_LOADED; no simulation reproduces the clock pulse itself |
@@ -155,4 +149,4 @@ a test shows it or the design changes for a reason of its own.
 | Mutant proofs | the scheduler proof holds `scan_en` at 0 and the register-port proof holds `test_mode` static; sign-off still lists the three survivors, since it takes no proof |
 | Four-state check | zero-delay, no scan mode; `scan_out` of the netlist is counted, not judged (`scripts/four_state/README.rst`) |
 | Scan shift simulation | zero-delay and two-state; capture and test coverage are not measured |
-| Hand-off views | built and read back on r23; the model arcs are copied from flat timing, so their agreement with it holds by construction (`doc/integration.rst`) |
+| Hand-off views | built and read back on r26, one corner a session; the model arcs are copied from flat timing, so their agreement with it holds by construction (`doc/integration.rst`) |

@@ -65,5 +65,6 @@ Each run's record:
 - ``r25_r26_wire_capacitance.rst``: the wire capacitance fitted to the sign-off's extraction, the merge cell's input
   edge, and the clock's outlying leaves; r26 is the sign-off run.
 
-Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r26 is ``routed.png``, and the figures that
+Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r26 is ``routed.png``, the placed
+block of r26 and its SRAM stack are ``placed.png`` and ``placed_stack.png`` (``make picture``), and the figures that
 the sign-off's record check holds later runs to are in ``signoff.csv`` (written by ``signoff run --record``).

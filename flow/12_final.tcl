@@ -12,6 +12,11 @@ set block [ord::get_db_block]
 # clashes here is renamed too
 rename_nets_apart
 
+# Nothing is written while an antenna violation is left
+if {[check_antennas -report_file $flow_out/reports/antennas_final.txt]} {
+  error "antenna violations in the final block (see $flow_out/reports/antennas_final.txt)"
+}
+
 # The router's patches stay in the database, written ahead of any extraction
 write_db $flow_out/final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
@@ -23,7 +28,6 @@ write_verilog -include_pwr_gnd $flow_out/final_pg.v
 # ============================================================================
 
 check_placement -verbose
-check_antennas -report_file $flow_out/reports/antennas_final.txt
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -53,8 +53,10 @@ proc rename_nets_apart {} {
 
 # Detailed route, then antenna repair while the checker still finds a
 # violation: each repair reruns the router's early passes. The diodes need
-# the fill cells out of the way while they are legalized. Reports are named
-# after the tag: TAG_drc.rpt, antennas_TAG_N.txt, antennas_TAG.txt.
+# the fill cells out of the way while they are legalized. A net that the
+# diodes leave in violation is split by a buffer (split_antenna_nets), and
+# the stage stops if one is still left. Reports are named after the tag:
+# TAG_drc.rpt, antennas_TAG_N.txt, antennas_TAG_split_N.txt, antennas_TAG.txt.
 proc route_with_antenna_rounds {tag args} {
   detailed_route \
     -output_drc $::flow_out/reports/${tag}_drc.rpt \
@@ -73,8 +75,130 @@ proc route_with_antenna_rounds {tag args} {
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
       -verbose 1
   }
-  check_antennas -report_file $::flow_out/reports/antennas_$tag.txt
+  for {set round 1} {$round <= $::env(ANTENNA_SPLIT_ROUNDS)} {incr round} {
+    set report $::flow_out/reports/antennas_${tag}_split_$round.txt
+    if {![check_antennas -report_file $report]} break
+    split_antenna_nets $report
+    detailed_route \
+      -output_drc $::flow_out/reports/${tag}_drc_split_$round.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+      -verbose 1
+  }
+  if {[check_antennas -report_file $::flow_out/reports/antennas_$tag.txt]} {
+    error "antenna violations remain after the diode and split rounds\
+      (see $::flow_out/reports/antennas_$tag.txt)"
+  }
 }
+
+# Pairs {net pin} of a check_antennas report, one for each pin it lists.
+# Stops on a report with a net and no pin, or a pin that names no pin of
+# its net.
+proc antenna_report_pins {report} {
+  set block [ord::get_db_block]
+  set pairs {}
+  set net NULL
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)\s*$} $line -> name]} {
+      if {$net ne "NULL" && !$pins} {
+        error "$report: net [$net getName] has no pin"
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "$report: no net $name" }
+      set pins 0
+    } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\(} $line -> name]} {
+      if {$net eq "NULL"} { error "$report: pin $name before any net" }
+      set found NULL
+      foreach iterm [$net getITerms] {
+        set iterm_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$iterm_name eq $name || [string map {\\ {}} $iterm_name] eq [string map {\\ {}} $name]} {
+          set found $iterm
+        }
+      }
+      if {$found eq "NULL"} { error "$report: $name is no pin of [$net getName]" }
+      lappend pairs [list $net $found]
+      incr pins
+    }
+  }
+  close $handle
+  if {$net ne "NULL" && !$pins} { error "$report: net [$net getName] has no pin" }
+  if {![llength $pairs]} { error "$report: no violating pin read" }
+  return $pairs
+}
+
+# The diodes that repair_antennas adds after detailed routing stand beside
+# the violating gate, but the router may join them to the net above the
+# violating layer, and then they protect nothing on it (run r27:
+# u_channelizer/_00186_, 311.52 against 200 on Metal2 after three rounds,
+# its diodes joined through short Metal3 hops). Such a pin gets a buffer
+# placed halfway between it and the net's driver: the gate then collects
+# at most about half of the run, at a larger gate area (sg13g2_buf_4's
+# input has 0.31 um2 against 0.23 at a scan flop's D), and the buffer's
+# output diffusion protects the other half. Only the new buffer is placed;
+# every other cell is locked while it is legalized, and only the split
+# nets lose their wires and get new global routes.
+proc split_antenna_nets {report} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ANTENNA_SPLIT_BUFFER)]
+  if {$master eq "NULL"} { error "no master $::env(ANTENNA_SPLIT_BUFFER)" }
+  set pairs [antenna_report_pins $report]
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+  set changed {}
+  set buffers {}
+  foreach pair $pairs {
+    lassign $pair net sink
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] ok dx dy
+    } else {
+      set bterms [$net getBTerms]
+      if {![llength $bterms]} { error "net [$net getName] has no driver" }
+      lassign [[lindex $bterms 0] getFirstPinLocation] ok dx dy
+    }
+    lassign [$sink getAvgXY] ok sx sy
+    incr ::antenna_splits
+    set name "antenna_split_$::antenna_splits"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {($dx + $sx) / 2}] [expr {($dy + $sy) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    $sink disconnect
+    $sink connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    puts "Antenna split: [$net getName] at [[$sink getInst] getName]/[[$sink getMTerm] getName]\
+      by $name at [expr {($dx + $sx) / 2.0 / $dbu}] [expr {($dy + $sy) / 2.0 / $dbu}] um"
+    lappend changed $net $new_net
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst in $buffers} continue
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  global_connect
+  foreach net [lsort -unique $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  # A plain global route gives the new nets guides and keeps the others'
+  # (incremental global routing starts only where every net has guides)
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS)
+  filler_placement $::env(ROUTE_FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+set ::antenna_splits 0
 
 # ============================================================================
 # Constraints

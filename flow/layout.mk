@@ -43,6 +43,10 @@ export GRT_LAYER_ADJUSTMENTS       = Metal2 0.30 Metal3 0.20 Metal4 0.05 Metal5 
 export GRT_CONGESTION_ITERATIONS   = 100
 export ANTENNA_MARGIN              = 15
 export ANTENNA_ROUNDS              = 3
+# A pin that the diodes leave in violation gets a buffer halfway along its
+# net (flow/common.tcl, split_antenna_nets); the route stops if one is left
+export ANTENNA_SPLIT_ROUNDS        = 2
+export ANTENNA_SPLIT_BUFFER        = sg13g2_buf_4
 export ROUTE_FILL_CELLS            = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAILED_ROUTE_END_ITERATION = 64
 

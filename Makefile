@@ -53,6 +53,12 @@ proofs-bad:
 include flow/flow.mk
 include flow/views.mk
 
+# ----------------------------------------------------------------------------
+# Metal-only change (targets in flow/metal_eco.mk)
+# ----------------------------------------------------------------------------
+
+include flow/metal_eco.mk
+
 early: placed
 	signoff run $(CONFIG) --early $(PLACED_ODB)
 

@@ -44,6 +44,8 @@ r25     fitted wire capacitance      sign-off         +0.318     0         +0.02
 r26     ECO clock outliers           sign-off         +0.511     0         +0.037         0         0          949,657
 r27     spares, decap                sign-off         +0.252     0         +0.040         0         0          965,078
 r27t    metal-only trial on r27      sign-off (part)  not read   not read  not read       n/a       14         965,078
+r27u    r27t with held wiring        sign-off (part)  not read   not read  not read       n/a       0          965,078
+r28     review additions, 147c69f    route (stopped)  n/a        n/a       n/a            n/a       n/a        n/a
 ======  ===========================  ===============  =========  ========  =============  ========  =========  ============
 
 Each run's record:
@@ -68,7 +70,8 @@ Each run's record:
   edge, and the clock's outlying leaves; r26 is the sign-off run.
 - ``r26_r27_post_route_eco.rst``: why a routed database failed to route again (extraction rewrites its wires, the
   antenna repair leaves global routes), the 0.6 ns of the routing session, six trials of an ECO on the routed block,
-  none clean, and the metal-only trial r27t (equivalence and frozen pass, routing fails on the clock trunks).
+  none clean, the metal-only trial r27t (equivalence and frozen pass, routing fails on the clock trunks), and trial
+  r27u, the same change routed with every other net held (structure, equivalence, frozen, routing and DRC pass).
 - ``r27_spares_decap.rst``: the first build with spare cells and decap; sign-off fails on one antenna net.
 
 Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r26 is ``routed.png``, the placed

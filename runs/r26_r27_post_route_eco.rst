@@ -176,5 +176,66 @@ before the change (a Metal4 spacing on ``clk_core_h3_2_net``), and 14 after. Rou
 set back afterwards, the router ended clean (7, 1, 1, 0 violations) but marked every trunk segment at default width,
 which would thin the trunks over the whole die, so that variant was not judged. DRC was not run on the trial. The tool
 notes describe a way to hold such nets: make them special nets in a scratch session, route the changed nets, and splice
-their wiring back. It was not tried here. The trial's scripts are not in the repository, since the route they rely on is
-not yet clean.
+their wiring back. That is trial r27u, below.
+
+Metal-only trial with held wiring (r27u)
+========================================
+
+Trial r27u makes the same change on r27's final block, and routes only the changed nets. The change is applied to the
+text of the block's DEF (written by the final stage beside ``final.odb``). Every other net (54,895 signal and clock
+nets) is then written into a scratch DEF as a special net, with its routed segments, vias and patches as special wiring.
+Each point is written with its extension, because a special path does not extend its ends. A check reads the scratch
+DEF back against ``final.odb`` (792,575 shapes, all equal) and was seen to fail on a copy with one trunk segment
+narrowed and one patch removed. A scratch session reads the LEFs and the scratch DEF and routes the four changed nets,
+which the router reads as the only regular nets:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 154 um.
+    Total number of vias = 25.
+
+The new wiring (Metal2 and Metal3, 27 s) is spliced into the patched DEF, and a fresh session reads it with fresh LEFs
+and writes the database, netlists and DEF, putting back the dont_touch marks of 651 cells and 155 nets and the regular
+type of the spare cells' 1,302 supply pins, which the DEF loses. A first build that read the spliced DEF into r27's own
+database crashed the router's checker (signal 11 in ``dbMPin::getPinAccess``), and fresh LEFs cured it. The GDS comes
+from the flow's own step.
+
+The table below compares the two trials on r27.
+
+==================================================  ============================  ============================
+Figure                                              r27t (whole-block route)      r27u (held wiring)
+==================================================  ============================  ============================
+Cells added, removed, resized, moved                0, 0, 0, 0                    0, 0, 0, 0
+Nets with changed wire shapes                       12                            4 (the changed nets)
+H-tree trunk nets changed                           13 of 13                      0
+Router passes, violations                           37, 31, 31, 0                 6, 0
+Detailed route                                      11 min 24 s                   27 s
+Router's checker on the result                      14 minimum area               1 (r27's own Metal4 spacing)
+GDS layers changed (XOR against r27)                not read                      4 of 35: Metal2, Via1, Via2,
+                                                                                  Metal3, all within (1714.9,
+                                                                                  992.3) to (1760.3, 1015.2) um
+Sign-off structure, equiv, frozen                   PASS                          PASS
+Sign-off routing                                    FAIL (7 opens, 14 min. area)  PASS (0 open, 0 violations)
+Sign-off drc                                        not run                       PASS (0 markers, 862 rules)
+Frozen figure nets_rerouted                         14                            4
+==================================================  ============================  ============================
+
+The sign-off's lines for r27u (``excerpts/signoff_trial_r27u.txt``):
+
+::
+
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  equiv        6 of 6 items passed, 76 s
+    PASS  frozen       3 of 3 items passed, 177 s
+    PASS  routing      6 of 6 items passed, 690 s
+    PASS  drc          3 of 3 items passed, 2839 s
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+
+Not run on r27u: timing (no extraction or timing of the changed block; the estimate of 0.19 ns through the pair at the
+slow corner stands against +3.433 ns of slack), LVS, and the kit's stricter antenna deck. The antenna check of the
+flow reports r27's one net, unchanged, and nothing new. The trial is not part of a release. The held-wiring route is
+the way a later metal-only change is routed (``make metal-trial``); the ECO stage of the flow, which places new repair
+cells, still routes the whole block again, and moving it to this route is open.

@@ -810,6 +810,11 @@ The list of spare instances, with cell, position and group, is written by the pl
 The sign-off's structure check judges a spare cell by its inputs, so every input is tied. The equivalence check compares
 the netlist with ``scan_en`` at 0, where a spare flop reaches no compared point.
 
+A metal-only change is made on the released block's DEF and routed with every other net held as a special net, so the
+router draws only the changed nets and leaves the clock trunks and all other wiring as they are. ``make metal-trial``
+applies a change file this way. The sign-off's frozen check then compares the result with the released block and allows
+no change to the base layers, the pins or the outline.
+
 8.5 Decoupling capacitance
 --------------------------
 

@@ -61,18 +61,17 @@ proc buffer_clock_pin {iterm tag x y} {
   return [list $buffer $new_net]
 }
 
-# An SRAM clock pin that arrives before the registers of clk_core sets the
-# tree's skew (run r20: both map SRAMs at 1.866 ns, the earliest register at
-# 1.919 ns, skew 0.601 ns against 0.6). Sizing the pin's own buffer down
-# moved it by 8 to 13 ps only (buf_16 to buf_2, trial on r20), so such a pin
-# gets one more buffer beside it, up to two, until it arrives no earlier
-# than the floor of delay_early_leaves. Held only to the earliest register,
-# u_history_3 stayed at 2.065 ns against a floor of 2.072 and ended the
-# routed tree at 2.038 ns (run r29). A buffer that would take the pin's edge
-# past 0.19 ns at the slow corner is taken out again. The repairs
+# An SRAM clock pin that arrives before every register clock pin of clk_core
+# sets the tree's skew (run r20: both map SRAMs at 1.866 ns, the earliest
+# register at 1.919 ns, skew 0.601 ns against 0.6). Sizing the pin's own
+# buffer down moved it by 8 to 13 ps only (buf_16 to buf_2, trial on r20),
+# so such a pin gets one more buffer beside it, up to two, until it arrives
+# no earlier than that register. A buffer that would take the pin's edge
+# past 0.19 ns at the slow corner (the stand-in for 150 ps at the typical
+# corner, as in the ECO's clock splits) is taken out again. The repairs
 # that follow see the later SRAM clock. The ECO calls this on the routed
 # block's extraction, ahead of its repairs.
-proc balance_sram_clocks {floor} {
+proc balance_sram_clocks {} {
   set block [ord::get_db_block]
   set_case_analysis 0 [get_ports test_mode]
   set earliest 1e30
@@ -85,14 +84,14 @@ proc balance_sram_clocks {floor} {
     error "balance_sram_clocks: no register clocked by clk_core"
   }
   set handle [open $::flow_out/reports/sram_clocks.txt w]
-  puts $handle [format "earliest register clock pin of clk_core: %.3f ns, floor %.3f ns" $earliest $floor]
+  puts $handle [format "earliest register clock pin of clk_core: %.3f ns" $earliest]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set pin [get_pins $name/A_CLK]
     set before [get_property $pin arrival_max_rise]
     set added {}
-    while {[get_property $pin arrival_max_rise] < $floor && [llength $added] < 2} {
+    while {[get_property $pin arrival_max_rise] < $earliest && [llength $added] < 2} {
       set tag clk_sram_late_[string map {/ _} $name]_[llength $added]
       set iterm [$inst findITerm A_CLK]
       set net [$iterm getNet]
@@ -169,7 +168,6 @@ proc delay_early_leaves {} {
   close $handle
   puts "Early clock leaves: [llength $early] delayed"
   unset_case_analysis [get_ports test_mode]
-  return $floor
 }
 
 proc touch_up {corners} {

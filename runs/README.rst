@@ -7,8 +7,8 @@ mode w with 5% derates and the specification's uncertainty. Up to r04 they come 
 placement with ideal clocks. r05 is read with placement parasitics after the tree, r06, r07, r10, r13, r15 and r16 at
 global route (r13 to r16 with ideal clocks), r12 after repair, and r08 and r09 by the whole ``signoff run`` with
 extracted parasitics, where hold is the worst over the three modes and the slow, typical and fast corners. r17 is read
-by ``signoff run --only slack,electrical,clocks``, r18, r20 and r23 to r29 by the whole run (r20 and r23 to r29 through
-``make signoff``, r20 and r24 to r29 from an empty build), r19 by the slack, electrical, clock, equivalence and gate-simulation checks, and r22
+by ``signoff run --only slack,electrical,clocks``, r18, r20, r23 to r27, r29 and r30 by the whole run (the same through
+``make signoff`` but r18, and r20, r24 to r27, r29 and r30 from an empty build), r19 by the slack, electrical, clock, equivalence and gate-simulation checks, and r22
 by the whole run stopped during DRC. r22 reused r20's stages up to the detailed route. r10 and r12 were built on the placement of r09. Area is the standard-cell area (scan flops, ties and clock
 gates included; the nine macros add 533,224 um2), at the floorplan up to r04 and placed from r08 on.
 
@@ -46,7 +46,8 @@ r27     spares, decap                sign-off         +0.252     0         +0.04
 r27t    metal-only trial on r27      sign-off (part)  not read   not read  not read       n/a       14         965,078
 r27u    r27t with held wiring        sign-off (part)  not read   not read  not read       n/a       0          965,078
 r28     review additions, 147c69f    route (stopped)  n/a        n/a       n/a            n/a       n/a        n/a
-r29     antenna split and stop       sign-off         +0.295     0         +0.015         0         0          965,751
+r29     release 1.2, antenna split   sign-off         +0.295     0         +0.015         0         0          965,751
+r30     clock split at 150 ps        sign-off         +0.145     0         +0.037         0         0          965,992
 ======  ===========================  ===============  =========  ========  =============  ========  =========  ============
 
 Each run's record:
@@ -74,8 +75,9 @@ Each run's record:
   none clean, the metal-only trial r27t (equivalence and frozen pass, routing fails on the clock trunks), and trial
   r27u, the same change routed with every other net held (structure, equivalence, frozen, routing and DRC pass).
 - ``r27_spares_decap.rst``: the first build with spare cells and decap; sign-off fails on one antenna net.
-- ``r28_r30_release.rst``: the antenna split, r29's clk_core skew (0.622 ns) and its fix, and the release run r30.
+- ``r28_r30_release.rst``: the antenna split, release 1.2's run r29 and its clk_core skew (0.622 ns), and r30, whose
+  clock changes missed skew again and failed the parasitics check on one spare tie net.
 
-Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r26 is ``routed.png``, the placed
+Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r29 is ``routed.png``, the placed
 block of r26 and its SRAM stack are ``placed.png`` and ``placed_stack.png`` (``make picture``), and the figures that
 the sign-off's record check holds later runs to are in ``signoff.csv`` (written by ``signoff run --record``).

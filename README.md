@@ -8,22 +8,46 @@ SG13G2 at 122.88 MHz (slow corner), with nine SRAM macros. The specification is 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and the chip integration notes in
 `doc/integration.rst`.
 
-![Routed layout, run r26](runs/routed.png)
+![Routed layout, run r29](runs/routed.png)
 
 ## Sign-off
 
-Release 1.1 is commit 6ad5f00, signed off at festoon_rse. Its sign-off run, r26, is `make signoff` from a fresh clone
-with an empty `build/`: the whole flow at eight threads, the sign-off command (`signoff run signoff/festoon_rse.toml -j 8
---record`) and every own check beside it, with `make views` run beside them. It gives SIGNOFF PASS with 28 checks passing
-and an empty `signoff/pending`, and every own check passes. Every figure below names the run that made it;
-`runs/r25_r26_wire_capacitance.rst` records r25 and r26.
+Release 1.2 is commit 331b62e, signed off at festoon_rse with one target of the specification missed. Its sign-off run,
+r29, is `make signoff` from a fresh clone with an empty `build/`: the whole flow at eight threads, the sign-off command
+(`signoff run signoff/festoon_rse.toml -j 8 --record`) and every own check beside it, and `make views` after the flow.
+It gives SIGNOFF PASS with 28 checks passing and an empty `signoff/pending`. Every own check passes except the clock
+check, which reads clk_core skew 0.622 ns at the slow corner in w and n against the specification's 0.6 ns (0.281 ns at
+the fast corner). `runs/r28_r30_release.rst` records r29 with the figures below.
 
-Commit 29fb28c names release 1.1. The commits from 6ad5f00 to it change documents, records, CI's script and the
-default thread count of `flow/flow.mk`, which is now the eight threads that r24 to r26 were given on the command line
-(`make signoff FLOW_CORES=8`). A detailed route at another thread count is another layout, so `make signoff` on 29fb28c
-rebuilds the layout that r26 reports; its flow inputs (RTL, constraints, flow scripts and settings) are those of
-6ad5f00. The commits after 29fb28c change the flow toward release 1.2, below, and the main branch no longer rebuilds
-release 1.1.
+The commits after 331b62e add documents, records and the metal-only change route (`flow/metal_eco/`,
+`flow/metal_eco.mk`), which no stage of `make signoff` reads. Commit d2fb54e changed the ECO's clock step and was
+reverted by b953564 after its run r30 missed skew again (0.616 ns) and failed the sign-off's parasitics check on one
+spare tie net, so the main branch builds release 1.2's layout.
+
+Release 1.2 adds to release 1.1:
+
+- Spare cells for a metal-only fix (specification, section 8.4): 32 groups of 25 cells, one in each leaf region of
+  the clock H-tree that holds rows and one in the coefficient channel, and two clk_cfg spare flops, 803 cells and
+  13,140 um2 (1.38% of release 1.1's standard cells). The list of spare instances is written to
+  `build/flow/reports/spare_cells.txt` after placement and `spare_cells_final.txt` after the ECO.
+- Decap in the fill ahead of detailed routing (section 8.5): 14,264 `decap_4` and 39,959 `decap_8` cells in r29,
+  1,673 pF between VDD and VSS at the typical corner, with `make decap-report`. DRC reads 0 markers with them.
+- A review of both with the requirements (design review S1 to S7), whose fixes S1 and S2 are in.
+- An antenna net that its diodes leave over the limit is split by a buffer halfway to its driver, and the route stages
+  and the final stage stop on any violation left (`runs/r28_r30_release.rst`). r27 failed on such a net.
+- A metal-only change is routed with every other net held (`make metal-trial`). A trial on r27's block, two spare
+  inverters in series into one net, passed structure, equivalence, the frozen base layers, pins and outline, routing
+  and DRC with no clock trunk touched (`runs/r26_r27_post_route_eco.rst`, trial r27u).
+
+The cost of the spares and decap against release 1.1: power 57.03 against 54.86 mW (clock network 17.92 against
+16.33 mW), standard-cell area 965,751 against 949,657 um2, insertion 2.660 against 2.516 ns, and clk_core skew 0.622
+against 0.457 ns.
+
+Release 1.1 is commit 6ad5f00, signed off at festoon_rse with every own check passing. Its sign-off run, r26, is
+`make signoff FLOW_CORES=8` from a fresh clone with an empty `build/`, with `make views` beside it, and gives SIGNOFF
+PASS with 28 checks; `runs/r25_r26_wire_capacitance.rst` records it. Commit 29fb28c names release 1.1; its flow inputs
+are those of 6ad5f00, and `flow/flow.mk` defaults to the eight threads that r24 to r26 were given. The main branch no
+longer rebuilds release 1.1.
 
 A rebuild repeats the verdict and the main figures within the 2% that the sign-off's record check allows, not to the
 last digit. A rebuild of commit 393e2a0 from a clean checkout, at eight threads on another machine of the same kind and
@@ -37,23 +61,6 @@ capacitance to the sign-off's extraction (the kit gives Metal5 less than half of
 merge cell's input wires to 18 rows. Its run r25 passed every slew and capacitance item and the merge cell, and missed
 clk_core skew (0.625 ns); commit 6ad5f00 balanced the clock's two outlying leaves in the ECO.
 
-Release 1.2 is not built yet. The work toward it since release 1.1, none of it signed off:
-
-- Spare cells for a metal-only fix (specification, section 8.4): 32 groups of 25 cells, one in each leaf region of
-  the clock H-tree that holds rows and one in the coefficient channel, and two clk_cfg spare flops, 803 cells and
-  13,140 um2 (1.38% of the standard cells). The list of spare instances is written to
-  `build/flow/reports/spare_cells.txt` after placement and `spare_cells_final.txt` after the ECO.
-- Decap in the fill ahead of detailed routing (section 8.5), about 54,000 cells and 1.7 nF between VDD and VSS at the
-  typical corner, with `make decap-report`.
-- A review of both with the requirements (design review S1 to S7), whose fixes are in commit e67baaf.
-- Run r27 (commit fb8bc43, the spares before that review, decap, the ECO of r26) gives SIGNOFF FAIL on one antenna net
-  and passes the other 27 checks and every own check, DRC with 0 markers among them (`runs/r27_spares_decap.rst`).
-  The spares cost 2.2 mW, mostly in the clock network, and take skew to 0.576 ns and insertion to 2.689 ns.
-- The post-route ECO: the causes of the earlier failures are found, and six trials of an ECO on the routed block did
-  not end clean, so the whole-block reroute stays. A metal-only trial on r27 with two spare inverters passed
-  equivalence and the sign-off's frozen check (`signoff/festoon_rse_trial.toml`: base layers, pins and outline
-  unchanged) and failed routing on the H-tree trunks, which the router rewrote (`runs/r26_r27_post_route_eco.rst`).
-
 The RTL was frozen at commit bdd89ff. The die outline at freeze is 2,133.60 x 1,254.96 um (2,677,582.66 um2), the core
 2,098.08 x 1,217.16 um (specification, section 8.1), and it is a setting of the floorplan stage. One RTL change followed,
 with its reason from a run: the channelizer's pair and sum registers are split by multiplier side, with an unchanged
@@ -61,7 +68,8 @@ output (specification, section 13).
 
 Closed:
 
-- Specification, interface, design review (R1 to R18 and F1 to F7 for the revised floorplan) and integration notes.
+- Specification, interface, design review (R1 to R18, F1 to F7 for the revised floorplan, S1 to S7 for spares and
+  decap) and integration notes.
 - Reference model and its twelve generated cases; 41 self-checks pass.
 - RTL at full size, `SORT_DEPTH` 8, 40,917 cells at synthesis by the sign-off's count (38,826 by the flow's count
   without buffers); Icarus, Verilator and Yosys all read it.
@@ -73,29 +81,32 @@ Closed:
   an H-tree to 32 leaf regions with clock gates cloned per region (run r10). Hold is repaired in w, n and shift at the
   slow and fast corners (run r12). Control nets (scan_en, resets) are balanced buffer trees. The ECO times the clock
   tree with its wires and repairs hold again after its last slew repair (runs r20 to r23). Wire capacitance in every
-  stage is fitted to the sign-off's extraction (`flow/rc.tcl`, `make rc-fit` on run r24).
-- Sign-off run r26: design, size, structure, equivalence, antenna, crossings, placement, parasitics, electrical,
+  stage is fitted to the sign-off's extraction (`flow/rc.tcl`, `make rc-fit` on run r24). Spares are placed before the
+  tree, decap before each detailed route, and antenna violations are repaired by diodes and, where those fail, by a
+  split (runs r27, r29).
+- Sign-off run r29: design, size, structure, equivalence, antenna, crossings, placement, parasitics, electrical,
   slack (setup and hold in every mode and corner), corners, grid, bench, routing (0 router violations), clocks,
   constrained, exceptions, sdc, coverage, power, LVS, macros, RTL, gate simulation, IR drop, mutants, DRC (3 of 3 items,
   0 markers) and goals pass. The lock check is not applicable in a clone without the locked file beside it;
   `signoff lock` in the project's checkout passes.
-- Own checks on r26: floorplan, scan shift of the final netlist (8 chains), four-state reset simulation, clock check,
-  mode-switch simulation (16 of 16, slow and fast corners, eight offsets), TopMetal2 (0 shapes) and the mutant proofs
-  pass. Each own check has a `-bad` target that was run once and saw the check fail.
-- Hand-off views (`make views`) on r26, each read back by its consumer: LEF against the GDS pins, Liberty per mode and
+- Own checks on r29: floorplan, scan shift of the final netlist (8 chains), four-state reset simulation, mode-switch
+  simulation (16 of 16, slow and fast corners, eight offsets), TopMetal2 (0 shapes) and the mutant proofs pass; the
+  clock check fails on skew alone. Each own check has a `-bad` target that was run once and saw the check fail.
+- Hand-off views (`make views`) on r29, each read back by its consumer: LEF against the GDS pins, Liberty per mode and
   corner (one corner a session) equal to flat timing within the check's 2 ps, SPEF per corner with every net annotated,
   a plain SDC per mode and corner, the netlists and the pin order (`doc/integration.rst`, section 6.4).
 
-Closed for release 1.1 is everything above. Open toward release 1.2:
+Open:
 
-- The antenna net of r27 (`u_channelizer/_00186_`, ratio 311.52 against 200 on Metal2): the router joins its
-  diodes through short Metal3 hops, so they do not protect the Metal2 run, and nothing stops the stage on a violation
-  that is left.
-- The post-route ECO on the final wires and the metal-only trial's route: the detailed router rewrites the H-tree
-  trunks, which carry a non-default rule, and leaves them open or short of minimum area.
-- The spares' clock power (2.2 mW in r27) and the clock margins of r27 (skew 0.576 ns, insertion 2.689 ns).
-- A layout with the review's additions (commit e67baaf) has been built only to the tree stage, and the release run of
-  release 1.2 has not been made.
+- clk_core skew: 0.622 ns in r29 against 0.6. The latest sinks are channelizer registers whose leaf buffers drive long
+  wires (edges of 154 to 194 ps at the slow corner), and the earliest is `u_history_3`'s clock pin, which the ECO held
+  only to the earliest register. r30's fix (split at 150 ps, SRAM clocks to the early-leaf floor) reached 0.616 ns and
+  was reverted (`runs/r28_r30_release.rst`).
+- The post-route ECO on the final wires: the ECO stage, which places new cells, still routes the whole block again;
+  the held-wiring route serves metal-only changes so far (Known weaknesses, ECO routing).
+- The spares' clock power (design review S7): 1.6 mW more in the clock network than release 1.1.
+- The parasitics failure of r30 on `spare_g08_tielo_2_net` (routing and LVS whole, the extracted network in two parts):
+  its cause is not found, and release 1.2's layout does not show it.
 
 The known weaknesses below stay listed.
 
@@ -105,27 +116,28 @@ The targets below are the specification's. Measured figures name the run that ma
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Setup, modes w, n, shift, slow, typical and fast corners | no negative slack | met in every mode and corner; w +0.511 ns slow, +2.017 typical, +2.656 fast; n +1.605 slow; shift +3.267 slow | r26 |
-| Hold, modes w, n, shift | no negative slack | met in every mode and corner; worst +0.037 ns (w and n, fast); w and n +0.092 typical, +0.168 slow; shift +0.048 fast | r26 |
-| Slew, capacitance and fanout | Liberty limits | met at every pin in every mode and corner; worst SRAM-input edge 0.435 ns against 0.595 at the slow corner | r26 |
-| Static IR drop, each rail | 3% or less | VDD 0.08% (1.00 mV), VSS 0.07% (0.85 mV) at 54.9 mW, 240 feed points a rail under the assumed TopMetal2 straps (`doc/integration.rst`, section 3.2) | r26 |
-| Signal routing | Metal5 and below | Metal2 to Metal5, 0 router violations by the sign-off's routing check; LVS clean; DRC 0 markers | r26 |
-| clk_core skew, w and n | 0.6 ns or less | 0.457 ns slow, 0.238 ns fast (w and n) | r26, `make clock-check` |
-| Insertion delay | 2.7 ns or less, w and n within 0.2 ns | 2.516 ns (w), 2.490 ns (n) slow; 1.108 / 1.099 ns fast; w and n within 0.026 ns in the mean | r26, `make clock-check` |
-| clk_cfg against clk_core | within 0.3 ns | +0.107 ns slow, +0.019 ns fast, in the mean | r26, `make clock-check` |
-| SRAM clock against its capture registers | 0.3 ns or less | -0.154 to +0.077 ns, on ungated nets | r26, `make clock-check` |
-| Clock fanout, clock-pin slew at typical | 8, 150 ps | 8, 134 ps | r26, `make clock-check` |
-| Mux cells' rise against fall | within 50 ps | merge 40 ps (0.153 / 0.193 ns, w) and 41 ps (n), gate 32 ps, test mux 33 ps (slow) | r26, `make clock-check` |
+| Setup, modes w, n, shift, slow, typical and fast corners | no negative slack | met in every mode and corner; w +0.295 ns slow, +2.347 typical, +2.886 fast; n +1.874 slow; shift +3.341 slow | r29 |
+| Hold, modes w, n, shift | no negative slack | met in every mode and corner; worst +0.015 ns (w and n, fast); w and n +0.102 typical, +0.184 slow; shift +0.045 fast | r29 |
+| Slew, capacitance and fanout | Liberty limits | met at every pin in every mode and corner; worst SRAM-input edge 0.504 ns against 0.595 at the slow corner | r29 |
+| Static IR drop, each rail | 3% or less | VDD 0.11% (1.27 mV), VSS 0.12% (1.48 mV) at 57.0 mW, 240 feed points a rail under the assumed TopMetal2 straps (`doc/integration.rst`, section 3.2) | r29 |
+| Signal routing | Metal5 and below | Metal2 to Metal5, 0 router violations by the sign-off's routing check; LVS clean; DRC 0 markers; 0 antenna nets | r29 |
+| clk_core skew, w and n | 0.6 ns or less | **missed**: 0.622 ns slow, 0.281 ns fast (w and n) | r29, `make clock-check` |
+| Insertion delay | 2.7 ns or less, w and n within 0.2 ns | 2.660 ns (w), 2.643 ns (n) slow; 1.157 / 1.151 ns fast; w and n within 0.017 ns in the mean | r29, `make clock-check` |
+| clk_cfg against clk_core | within 0.3 ns | +0.120 ns slow, +0.025 ns fast, in the mean | r29, `make clock-check` |
+| SRAM clock against its capture registers | 0.3 ns or less | -0.154 to +0.039 ns, on ungated nets | r29, `make clock-check` |
+| Clock fanout, clock-pin slew at typical | 8, 150 ps | 8, 135 ps | r29, `make clock-check` |
+| Mux cells' rise against fall | within 50 ps | merge 45 ps (0.150 / 0.195 ns, w) and 44 ps (n), gate 29 ps, test mux 31 ps (slow) | r29, `make clock-check` |
 | Utilization at the floorplan | 52% | 52.50% on the frozen outline after the RTL change of section 13 | r16, `make check-floorplan` |
 | Die aspect | 1.7:1, long side south | 2,133.60 x 1,254.96 um, 1.700:1 | r16 |
-| Mode switch W to N to W, final netlist | no clk_core phase shorter than clk_w's | no shorter phase at 8 offsets at the slow corner (reference 4.030 ns, duty distortion 0.039 ns) and the fast corner (4.051 ns, 0.018 ns), 16 of 16; table in `runs/excerpts/switch_sim_r26.txt` | r26, `make switch-sim` |
+| Mode switch W to N to W, final netlist | no clk_core phase shorter than clk_w's | no shorter phase at 8 offsets at the slow corner (reference 4.025 ns, duty distortion 0.044 ns) and the fast corner (4.050 ns, 0.019 ns), 16 of 16; table in `runs/excerpts/switch_sim_r29.txt` | r29, `make switch-sim` |
 | Retune latency, rt_ready high | 6 core cycles or less | 4 | `+test=workload` |
 | Sorter rate | 1 map entry per cycle | 1.0 | `+test=workload` |
 | Sustained throughput | 4 cycles per sample in w, 8 in n | 4 (w), 8 (n) | `+test=workload`, `+test=workload_n` |
-| Size | about 33,000 cells | 38,826 at synthesis without buffers (40,917 by the sign-off's count), SORT_DEPTH 8; 54,114 cells placed and routed, without fill | r16, r26 |
+| Size | about 33,000 cells | 38,826 at synthesis without buffers (40,917 by the sign-off's count), SORT_DEPTH 8; 54,991 cells placed and routed without fill, 803 spare cells among them | r16, r29 |
 
 Cell area grew from 807,433 um2 at the floorplan to 949,657 um2 in r26 (+18%; r24 944,866, r18 944,486, r09 942,673
-um2), with the nine macros adding 533,224 um2 (`runs/r13_r16_sram_stack.rst` breaks the growth down by class for r09 and r18).
+um2) and to 965,751 um2 in r29 with the spare cells, with the nine macros adding 533,224 um2
+(`runs/r13_r16_sram_stack.rst` breaks the growth down by class for r09 and r18, `runs/r28_r30_release.rst` for r29).
 
 ## Test command
 
@@ -170,6 +182,7 @@ targets with `scripts/check_floorplan.py`, and shifts patterns through every sca
 | `power-groups`, `power-groups-bad` | the sign-off's power split into clock network, registers, logic and macros, with the clock network's cells, nets and sinks (`build/power_groups/power_groups.txt`); stops when its sum is not the sign-off's total within 1% |
 | `decap-report` | decap cells of the final block by count, capacitance and region |
 | `area-classes` | cell count and area of the final block by class (flops, logic, clock network, spares, decap, fill, macros) |
+| `metal-trial`, `metal-trial-signoff`, `metal-trial-bad` | a metal-only change from a change file (`METAL_CHANGE`, default `flow/metal_eco/trial_g30.txt`) on a routed block (`METAL_BASE`), routed with every other net held, with its checks; the sign-off's trial configuration on the result; the held-net check on a broken scratch DEF, which must make it fail |
 
 Stages are rebuilt when the content of their inputs changes. `build/` may be a link to a cache folder.
 
@@ -183,8 +196,10 @@ a test shows it or the design changes for a reason of its own.
 | SRAM clocks in r18 | eight SRAM clock pins hung behind clock gates; found by sign-off's equivalence and gate simulation, not by the own clock check, which measures arrival only. The tree stage is corrected and stops on such a pin; r19, r20 and r23 pass equivalence and gate simulation |
 | Placement estimate of the clock tree | the tree stage reads insertion 0.25 ns above the routed extraction (2.71 against 2.46 ns in r18), so clk_cfg's delay chain is set with an allowance taken from r18 |
 | Merge cell | the kit's `sg13g2_or2_1` rises and falls 52 to 56 ps apart on a sharp edge; 18 rows of gate output wire slow its input edge and bring it to 40 ps (r25, r26), where five rows left 50.2 ps (r18 to r24). The margin rests on that wire's capacitance |
-| ECO routing | the ECO routes the whole block again after its repairs, and nothing repairs the block on its final wires. The causes of the earlier failures are known (`runs/r26_r27_post_route_eco.rst`): an extraction rewrites the routed wires of its session's database (DRT-1010 at off-grid SRAM pins, the minimum-area markers of r20 and r22), and the antenna repair leaves global routes as wires on unrouted nets (DRT-1231). Six trials of a stage that repairs the routed block in sessions of its own and routes only the changed nets did not end clean: the detailed router leaves minimum-area faults on the H-tree trunks' vias beside changed nets without reporting them, and hold misses appear on the final wires (-0.083 ns at the fast corner on r27). A metal-only trial on r27's block (two spare inverters in series into one net) passed equivalence and the frozen base layers, pins and outline, and failed routing: the router rewrote the trunks and left seven of them open. The whole-block reroute therefore stays; its last slew repair works on global routes with the fitted wire capacitance and margins of 40% on slew and 35% on capacitance |
-| Clock balance in the ECO | the splits and the delays of early leaves are decided on the extraction of the block before the ECO's reroute; the final skew (0.457 ns in r26) is read only by the clock check afterwards |
+| ECO routing | the ECO routes the whole block again after its repairs, and nothing repairs the block on its final wires. The causes of the earlier failures are known (`runs/r26_r27_post_route_eco.rst`): an extraction rewrites the routed wires of its session's database (DRT-1010 at off-grid SRAM pins, the minimum-area markers of r20 and r22), and the antenna repair leaves global routes as wires on unrouted nets (DRT-1231). Six trials of a stage that repairs the routed block in sessions of its own and routes only the changed nets did not end clean: a detailed route in a new session rewrites the H-tree trunks beside changed nets and leaves minimum-area faults and opens on them without reporting them, and hold misses appear on the final wires (-0.083 ns at the fast corner on r27). Holding every other net as a special net cures the first: a metal-only change on r27 routed so passed structure, equivalence, the frozen base layers, pins and outline, routing and DRC with no trunk touched (trial r27u, `make metal-trial`). The ECO stage, which places new cells, does not use that route yet, so the whole-block reroute stays; its last slew repair works on global routes with the fitted wire capacitance and margins of 40% on slew and 35% on capacitance |
+| Antenna split | a pin that the diodes leave over the antenna limit gets a buffer halfway to its driver; it cleared r27's net on a copy of r27's ECO block, and no split was needed in r29 or r30, so the split has not run inside a whole flow |
+| Metal-only trial | r27u was not timed (no extraction), and LVS and the kit's stricter antenna deck were not run on it; the trial's spare group g30 stands 21.6 um from an H-tree trunk |
+| Clock balance in the ECO | the splits and the delays of early leaves are decided on the extraction of the block before the ECO's reroute, which moves single sinks by 20 to 30 ps; the final skew (0.622 ns in r29, over the target) is read only by the clock check afterwards |
 | Fitted wire capacitance | fitted on r24's layout; on r26 `make rc-fit` gives each layer within 4% of the values in use (Metal5 0.177 against 0.184 fF/um). A later layout needs the same reading |
 | Timing inside the routing session | the touch-up of r20 and r22 read setup 0.6 ns worse than sign-off because it timed on parasitics estimated from the global routes; on r26 that estimate reads +0.076 ns against the extraction's +0.511 ns (`runs/r26_r27_post_route_eco.rst`). No figure is taken from a session that has not extracted |
 | Uneven clearing of the clk_cfg holding registers by rst_cfg_n (review finding R17) | RTL and zero-delay gate simulation clear every bit at once |
@@ -193,4 +208,4 @@ a test shows it or the design changes for a reason of its own.
 | Mutant proofs | the scheduler proof holds `scan_en` at 0 and the register-port proof holds `test_mode` static; sign-off still lists the three survivors, since it takes no proof |
 | Four-state check | zero-delay, no scan mode; `scan_out` of the netlist is counted, not judged (`scripts/four_state/README.rst`) |
 | Scan shift simulation | zero-delay and two-state; capture and test coverage are not measured |
-| Hand-off views | built and read back on r26, one corner a session; the model arcs are copied from flat timing, so their agreement with it holds by construction (`doc/integration.rst`) |
+| Hand-off views | built and read back on r29, one corner a session; the model arcs are copied from flat timing, so their agreement with it holds by construction (`doc/integration.rst`) |

@@ -48,6 +48,7 @@ r27u    r27t with held wiring        sign-off (part)  not read   not read  not r
 r28     review additions, 147c69f    route (stopped)  n/a        n/a       n/a            n/a       n/a        n/a
 r29     release 1.2, antenna split   sign-off         +0.295     0         +0.015         0         0          965,751
 r30     clock split at 150 ps        sign-off         +0.145     0         +0.037         0         0          965,992
+r31     r30 with early-leaf floor    sign-off (part)  not read   not read  not read       0         not read   n/a
 ======  ===========================  ===============  =========  ========  =============  ========  =========  ============
 
 Each run's record:
@@ -75,8 +76,8 @@ Each run's record:
   none clean, the metal-only trial r27t (equivalence and frozen pass, routing fails on the clock trunks), and trial
   r27u, the same change routed with every other net held (structure, equivalence, frozen, routing and DRC pass).
 - ``r27_spares_decap.rst``: the first build with spare cells and decap; sign-off fails on one antenna net.
-- ``r28_r30_release.rst``: the antenna split, release 1.2's run r29 and its clk_core skew (0.622 ns), and r30, whose
-  clock changes missed skew again and failed the parasitics check on one spare tie net.
+- ``r28_r30_release.rst``: the antenna split, release 1.2's run r29 and its clk_core skew (0.622 ns), and r30 and r31, whose
+  clock changes missed skew again (0.616 and 0.603 ns) and failed the parasitics check on one spare tie net.
 
 Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r29 is ``routed.png``, the placed
 block of r26 and its SRAM stack are ``placed.png`` and ``placed_stack.png`` (``make picture``), and the figures that

@@ -99,6 +99,13 @@ from the mux's ``A1`` pin. The cause in the wire or in the extraction was not fo
 Setup in w at the slow corner fell to +0.145 ns (+0.295 in r29), hold at the fast corner rose to +0.043 ns (+0.015),
 and power was 57.04 mW.
 
+Run r31 tried the floor alone on top of r30's flow: the early-leaf floor at the first percentile of clk_core's
+registers (2.092 ns) in place of 20 ps below it, on a side branch that main does not hold, rebuilt from r30's stages up
+to the detailed route. The ECO delayed 26 leaves (13 in r30), and the earliest sink rose to 2.068 ns, but skew stayed
+over the target at 0.603 ns (``hold_branch`` still latest at 2.670 ns), and the parasitics check failed again on the
+same ``spare_g08_tielo_2_net``. The split at 150 ps therefore costs as much skew as the floor recovers, and the
+parasitics fault follows the ECO's clock changes.
+
 With both misses, r30 does not replace r29. Commit b953564 reverts the clock changes, so the main branch builds r29's
 layout again, and release 1.2 is r29 with its one missed target listed.
 

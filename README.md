@@ -100,13 +100,13 @@ Open:
 
 - clk_core skew: 0.622 ns in r29 against 0.6. The latest sinks are channelizer registers whose leaf buffers drive long
   wires (edges of 154 to 194 ps at the slow corner), and the earliest is `u_history_3`'s clock pin, which the ECO held
-  only to the earliest register. r30's fix (split at 150 ps, SRAM clocks to the early-leaf floor) reached 0.616 ns and
-  was reverted (`runs/r28_r30_release.rst`).
+  only to the earliest register. r30's fix (split at 150 ps, SRAM clocks to the early-leaf floor) reached 0.616 ns, and
+  r31 with the floor at the first percentile 0.603 ns; neither is in the main branch (`runs/r28_r30_release.rst`).
 - The post-route ECO on the final wires: the ECO stage, which places new cells, still routes the whole block again;
   the held-wiring route serves metal-only changes so far (Known weaknesses, ECO routing).
 - The spares' clock power (design review S7): 1.6 mW more in the clock network than release 1.1.
-- The parasitics failure of r30 on `spare_g08_tielo_2_net` (routing and LVS whole, the extracted network in two parts):
-  its cause is not found, and release 1.2's layout does not show it.
+- The parasitics failure of r30 and r31 on `spare_g08_tielo_2_net` (routing and LVS whole, the extracted network in
+  two parts): its cause is not found, and release 1.2's layout does not show it.
 
 The known weaknesses below stay listed.
 

@@ -379,6 +379,56 @@ proc partition {loads limit} {
     [partition [lrange $sorted $half end] $limit]]
 }
 
+# Loads on both sides of an SRAM are split at its middle. In run r29 the
+# loads of one gate lay north and south of coefficient SRAM 1, their centroid
+# fell on the SRAM, and the clone was legalized at its north edge, 170 um
+# from the registers to the south: the latest sinks of that run.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc split_at_macros {loads} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    set below {}
+    set above {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {$y < ($bottom + $top) / 2} { lappend below $load } else { lappend above $load }
+      if {$x > $left && $x < $right} {
+        if {$y < $bottom} { set south 1 }
+        if {$y > $top} { set north 1 }
+      }
+    }
+    if {[info exists south] && [info exists north]} {
+      return [concat [split_at_macros $below] [split_at_macros $above]]
+    }
+    unset -nocomplain south north
+  }
+  return [list $loads]
+}
+
+proc leaf_groups {loads limit} {
+  set groups {}
+  foreach part [split_at_macros $loads] {
+    lappend groups {*}[partition $part $limit]
+  }
+  return $groups
+}
+
+# Where the tree stage puts each leaf cell, and where it stands once legalized
+set leaf_cells {}
+proc place_leaf {cell x y} {
+  lassign [off_macros $x $y] x y
+  $cell setLocation [expr {int($x)}] [expr {int($y)}]
+  $cell setPlacementStatus PLACED
+  lappend ::leaf_cells [list $cell [expr {int($x)}] [expr {int($y)}]]
+}
+
 # Loads of each leaf tap: one clock gate clone for each gate that has
 # registers in the region, and one buffer for the region's ungated
 # registers. The clone takes the place of that buffer, so gated and free
@@ -386,7 +436,9 @@ proc partition {loads limit} {
 # more than LEAF_NET_SINKS registers is split among several clones or
 # buffers, which keeps the stock trees below them to two levels.
 array set tap_loads {}
+array set free_nets {}
 set leaf_nets {}
+set leaf_tap {}
 
 # A clone joins its gate's enable nets even where placement has built them
 # into a held tree. Such a net is released for the connection and held again,
@@ -421,7 +473,7 @@ foreach gate $gates {
   set first 1
   foreach {tap count} $order {
     set part 0
-    foreach group [partition [with_points $by_tap($tap)] $::env(LEAF_NET_SINKS)] {
+    foreach group [leaf_groups [with_points $by_tap($tap)] $::env(LEAF_NET_SINKS)] {
       set loads [lmap load $group { lindex $load 0 }]
       set place [centroid [lmap load $group { lrange $load 1 2 }]]
       set suffix [expr {[incr part] == 1 ? "_r$tap" : "_r${tap}_$part"}]
@@ -442,7 +494,8 @@ foreach gate $gates {
           $iterm connect $net
         }
       }
-      $cell setLocation {*}[lmap value $place { expr {int($value)} }]
+      place_leaf $cell {*}$place
+      dict set leaf_tap [$net getName] $tap
       lappend tap_loads($tap) [list [$cell findITerm CLK] {*}[center $cell]]
       lappend leaf_nets $net
     }
@@ -455,11 +508,13 @@ foreach iterm $free_sinks {
 }
 foreach tap [array names free_by_tap] {
   set part 0
-  foreach group [partition [with_points $free_by_tap($tap)] $::env(LEAF_NET_SINKS)] {
+  foreach group [leaf_groups [with_points $free_by_tap($tap)] $::env(LEAF_NET_SINKS)] {
     set name clk_core_free_r$tap[expr {[incr part] == 1 ? "" : "_$part"}]
-    set buffer [place_cell $::env(LEAF_FREE_BUFFER) $name \
-      {*}[centroid [lmap load $group { lrange $load 1 2 }]]]
+    set buffer [place_cell $::env(LEAF_FREE_BUFFER) $name 0 0]
+    place_leaf $buffer {*}[centroid [lmap load $group { lrange $load 1 2 }]]
     set net [new_clock_net $name]
+    dict set leaf_tap $name $tap
+    lappend free_nets($tap) $net
     [$buffer findITerm X] connect $net
     foreach load $group {
       [lindex $load 0] connect $net
@@ -468,40 +523,6 @@ foreach tap [array names free_by_tap] {
     lappend leaf_nets $net
   }
 }
-
-# A tap with more loads than the limit drives them through splitters
-set splitters 0
-proc drive {net loads prefix} {
-  if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT)} {
-    foreach load $loads {
-      [lindex $load 0] connect $net
-    }
-    return
-  }
-  set inputs {}
-  foreach group [partition $loads $::env(CLOCK_MAX_FANOUT)] {
-    incr ::splitters
-    set name ${prefix}_$::splitters
-    set buffer [place_cell $::env(LEAF_SPLIT_BUFFER) $name \
-      {*}[centroid [lmap load $group { lrange $load 1 2 }]]]
-    set output [new_clock_net $name]
-    [$buffer findITerm X] connect $output
-    foreach load $group {
-      [lindex $load 0] connect $output
-    }
-    lappend inputs [list [$buffer findITerm A] {*}[center $buffer]]
-  }
-  drive $net $inputs $prefix
-}
-
-set tap_index 0
-foreach tap $taps {
-  if {[info exists tap_loads($tap_index)]} {
-    drive [lindex $tap 0] $tap_loads($tap_index) clk_core_split_r$tap_index
-  }
-  incr tap_index
-}
-puts "Leaf regions: [llength $leaf_nets] gated and free nets, $splitters splitters"
 
 # ============================================================================
 # SRAM clocks
@@ -539,49 +560,120 @@ proc capture_registers {memory} {
   return [dict keys $registers]
 }
 
-# An SRAM must see every clock edge, since its enable is its own pin. Where
-# its capture registers sit behind a clock gate, the SRAM takes the region's
-# ungated leaf net instead: the net of the region's free registers, which
-# stands at the level of the gate, or else the leaf tap itself.
-proc ungated_leaf {net} {
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match *gcp* [[$driver getMaster] getName]]} {
-    return $net
-  }
-  set tap [[$driver findITerm CLK] getNet]
-  foreach load [$tap getITerms] {
-    if {![$load isInputSignal]} continue
-    set cell [$load getInst]
-    if {[string match *gcp* [[$cell getMaster] getName]] || [[$cell getMaster] isBlock]} continue
-    set output [[$cell findITerm X] getNet]
-    if {$output ne "NULL" && [$output getName] in $::leaf_names} {
-      return $output
-    }
-  }
-  return $tap
-}
-
-# Each SRAM clock pin is hung on the tree of the net that clocks most of the
-# registers taking its read data, or the ungated net beside it. The net is
-# chosen here, the pin connected once the builder has run.
-set ::leaf_names [lmap net $leaf_nets { $net getName }]
+# An SRAM must see every clock edge, since its enable is its own pin. It is
+# hung on the net that clocks most of the registers taking its read data.
+# Where that net is a gate's, the SRAM takes the region's free-register net
+# instead, which stands at the level of the gate. A region without one gets
+# a buffer in place of the gate among the tap's loads, so that the splitters
+# above count it: hung on a splitter net after the tree was built, two SRAM
+# pins pushed one net over the fanout limit in run r29, and the split that
+# followed put a level more above 90 registers, the latest of that run.
 set memory_nets {}
 foreach iterm $memories {
   set memory [$iterm getInst]
   array unset captures
   foreach register [capture_registers $memory] {
     set net [[$register findITerm CLK] getNet]
-    if {$net ne "NULL" && [$net getName] in $::leaf_names} { incr captures([$net getName]) }
+    if {$net ne "NULL" && [dict exists $leaf_tap [$net getName]]} { incr captures([$net getName]) }
   }
   if {![array size captures]} {
     error "no capture register found for [$memory getName]"
   }
   set best [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get captures]] 0]
-  set chosen [ungated_leaf [$block findNet $best]]
-  lappend memory_nets $iterm $chosen
-  puts "[$memory getName]: clocked from [$chosen getName], beside $best with $captures($best) of\
+  set tap [dict get $leaf_tap $best]
+  set driver [[[$block findNet $best] getFirstOutput] getInst]
+  set name clk_sram_[string map {/ _} [$memory getName]]
+  if {![string match *gcp* [[$driver getMaster] getName]]} {
+    set chosen [$block findNet $best]
+    set kind leaf
+  } elseif {[info exists free_nets($tap)]} {
+    set chosen [lindex $free_nets($tap) 0]
+    set kind leaf
+  } else {
+    set buffer [place_cell $::env(LEAF_SPLIT_BUFFER) ${name}_1 0 0]
+    place_leaf $buffer {*}[center $driver]
+    set chosen [new_clock_net ${name}_1]
+    [$buffer findITerm X] connect $chosen
+    lappend tap_loads($tap) [list [$buffer findITerm A] {*}[center $buffer]]
+    set kind gate
+  }
+  lappend memory_nets $iterm $chosen $kind
+  puts "[$memory getName]: clocked from [$chosen getName] ($kind level), beside $best with $captures($best) of\
  [tcl::mathop::+ {*}[lmap {name count} [array get captures] { set count }]] capture registers"
 }
+
+# ============================================================================
+# Splitters
+# ============================================================================
+
+# Splitters below each tap, as many levels below every tap as the fullest
+# one needs. Taps with few loads had none in run r29, and their 817 sinks
+# arrived a level early.
+set splitters 0
+proc drive {net loads prefix} {
+  if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT)} {
+    foreach load $loads {
+      [lindex $load 0] connect $net
+    }
+    return
+  }
+  set inputs {}
+  foreach group [partition $loads $::env(CLOCK_MAX_FANOUT)] {
+    set buffer [splitter $group $prefix]
+    foreach load $group {
+      [lindex $load 0] connect [[$buffer findITerm X] getNet]
+    }
+    lappend inputs [list [$buffer findITerm A] {*}[center $buffer]]
+  }
+  drive $net $inputs $prefix
+}
+
+# A buffer and its output net at the centroid of a group of loads
+proc splitter {group prefix} {
+  incr ::splitters
+  set name ${prefix}_$::splitters
+  set buffer [place_cell $::env(LEAF_SPLIT_BUFFER) $name 0 0]
+  place_leaf $buffer {*}[centroid [lmap load $group { lrange $load 1 2 }]]
+  [$buffer findITerm X] connect [new_clock_net $name]
+  return $buffer
+}
+
+proc drive_levels {net loads prefix levels} {
+  set fanout $::env(CLOCK_MAX_FANOUT)
+  if {$levels == 0} {
+    if {[llength $loads] > $fanout} {
+      error "$prefix: [llength $loads] loads on one splitter net"
+    }
+    foreach load $loads {
+      [lindex $load 0] connect $net
+    }
+    return
+  }
+  set groups [leaf_groups $loads [expr {int(pow($fanout, $levels))}]]
+  if {[llength $groups] > $fanout} {
+    error "$prefix: [llength $groups] splitters on one net"
+  }
+  foreach group $groups {
+    set buffer [splitter $group $prefix]
+    [$buffer findITerm A] connect $net
+    drive_levels [[$buffer findITerm X] getNet] $group $prefix [expr {$levels - 1}]
+  }
+}
+
+set splitter_levels 0
+foreach tap [array names tap_loads] {
+  set count [llength $tap_loads($tap)]
+  for {set levels 0} {pow($::env(CLOCK_MAX_FANOUT), $levels + 1) < $count} {incr levels} {}
+  set splitter_levels [expr {max($splitter_levels, $levels)}]
+}
+set tap_index 0
+foreach tap $taps {
+  if {[info exists tap_loads($tap_index)]} {
+    drive_levels [lindex $tap 0] $tap_loads($tap_index) clk_core_split_r$tap_index $splitter_levels
+  }
+  incr tap_index
+}
+puts "Leaf regions: [llength $leaf_nets] gated and free nets, $splitters splitters in $splitter_levels levels"
 
 # ============================================================================
 # Leaf trees
@@ -603,7 +695,8 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # The builder leaves a net with a single register alone. That register
-# gets one buffer, as its neighbours get the builder's root buffer.
+# gets two buffers, as its neighbours get the builder's root and cluster
+# buffers; with one, in run r29, such registers were the earliest sinks.
 set padded 0
 foreach net $leaf_nets {
   set loads {}
@@ -613,23 +706,32 @@ foreach net $leaf_nets {
   if {[llength $loads] != 1 || [string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} continue
   set sink [lindex $loads 0]
   incr padded
-  set name [$net getName]_single
-  set buffer [place_cell $::env(CTS_ROOT_BUF) $name {*}[center [$sink getInst]]]
-  set output [new_clock_net $name]
+  lassign [center [[$net getFirstOutput] getInst]] driver_x driver_y
+  lassign [center [$sink getInst]] sink_x sink_y
   $sink disconnect
+  set input $net
+  foreach suffix {_single_1 _single} fraction {0.5 1.0} {
+    set name [$net getName]$suffix
+    set buffer [place_cell $::env(CTS_ROOT_BUF) $name 0 0]
+    place_leaf $buffer [expr {$driver_x + ($sink_x - $driver_x) * $fraction}] \
+      [expr {$driver_y + ($sink_y - $driver_y) * $fraction}]
+    set output [new_clock_net $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    set input $output
+  }
   $sink connect $output
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
 }
-puts "Single-register nets given a buffer: $padded"
+puts "Single-register nets given two buffers: $padded"
 
-# An SRAM clock pin gets a buffer of its own, driven from the builder's root
-# on its capture registers' net, so that it stands at the level of their
-# cluster buffers. The buffer sits halfway between root and pin, which splits
-# a long way into two. Clustered with the registers, a far SRAM pin slowed
-# their buffer's edge and reached 198 ps of slew at the typical corner; a
-# buffer beside the root, 218 ps at the pin.
-foreach {iterm net} $memory_nets {
+# An SRAM clock pin on a leaf net gets a buffer of its own, driven from the
+# builder's root on that net, so that it stands at the level of the cluster
+# buffers. The buffer sits halfway between root and pin, which splits a long
+# way into two. Clustered with the registers, a far SRAM pin slowed their
+# buffer's edge and reached 198 ps of slew at the typical corner; a buffer
+# beside the root, 218 ps at the pin. A pin whose first buffer stands in
+# place of a gate gets two more, for the builder's root and cluster levels.
+foreach {iterm net kind} $memory_nets {
   set root_net $net
   set root [[$net getFirstOutput] getInst]
   foreach load [$net getITerms] {
@@ -638,23 +740,20 @@ foreach {iterm net} $memory_nets {
       set root_net [[$root findITerm X] getNet]
     }
   }
+  set depth [expr {$kind eq "gate" || $root_net eq $net ? 2 : 1}]
   set memory [$iterm getInst]
   set name clk_sram_[string map {/ _} [$memory getName]]
   set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   lassign [center $root] root_x root_y
-
-  # On a leaf tap the registers' path has two more levels, the gate and the
-  # builder's root, than on a leaf net, and the SRAM's path gets two more
-  # buffers to match
-  set depth [expr {[$net getName] in $::leaf_names ? 1 : 3}]
   set input $root_net
   for {set level 1} {$level <= $depth} {incr level} {
     set fraction [expr {double($level) / ($depth + 1)}]
-    set suffix [expr {$level == $depth ? "" : "_$level"}]
-    set buffer [place_cell $::env(LEAF_SPLIT_BUFFER) $name$suffix \
-      [expr {$root_x + ($pin_x - $root_x) * $fraction}] [expr {$root_y + ($pin_y - $root_y) * $fraction}]]
+    set suffix [expr {$level == $depth ? "" : "_[expr {$level + 1}]"}]
+    set buffer [place_cell $::env(LEAF_SPLIT_BUFFER) $name$suffix 0 0]
+    place_leaf $buffer [expr {$root_x + ($pin_x - $root_x) * $fraction}] \
+      [expr {$root_y + ($pin_y - $root_y) * $fraction}]
     set output [new_clock_net $name$suffix]
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
@@ -665,7 +764,7 @@ foreach {iterm net} $memory_nets {
 
 # No SRAM clock pin may sit behind a clock gate of the design; only the
 # glitch-free mux's own gates lie on its path
-foreach {iterm net} $memory_nets {
+foreach {iterm net kind} $memory_nets {
   set trace [$iterm getNet]
   while {1} {
     set driver [$trace getFirstOutput]
@@ -842,7 +941,51 @@ proc cell_delays {from to} {
     [expr {[get_property $to arrival_max_fall] - [get_property $from arrival_max_fall]}]]
 }
 
+# Cells from the clk_core mux to each of its sinks
+proc sink_depths {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+      [string match *gcp* [[$inst getMaster] getName]] ? [$inst getFirstOutput] : "NULL"}]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      dict incr ::depth_counts $depth
+      if {![dict exists $::depth_example $depth]} {
+        dict set ::depth_example $depth "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      continue
+    }
+    sink_depths [$output getNet] [expr {$depth + 1}]
+  }
+}
+set depth_counts {}
+set depth_example {}
+sink_depths [[$test_core findITerm X] getNet] 0
+if {[dict size $depth_counts] > 1} {
+  lappend problems "clk_core sinks at [dict size $depth_counts] depths:\
+ [join [lmap {depth count} $depth_counts { format "%d cells %d sinks (%s)" $depth $count [dict get $depth_example $depth] }] {, }]"
+}
+
+# Leaf cells moved by legalization
+set moves {}
+foreach entry $leaf_cells {
+  lassign $entry cell x y
+  lassign [$cell getLocation] now_x now_y
+  lappend moves [list [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}] [$cell getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$now_x / double($dbu)}] [expr {$now_y / double($dbu)}]]
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+
 set report [open $flow_out/reports/clock_tree.txt w]
+puts $report "sink depth (cells below the clk_core mux, sinks): [join [lmap {depth count} [lsort -stride 2 -integer $depth_counts] { format "%d:%d" $depth $count }] { }]"
+set far 0
+foreach move $moves {
+  if {[lindex $move 0] > 20} { incr far }
+}
+puts $report [format "leaf cells placed: %d, moved over 20 um by legalization: %d, largest moves:" [llength $moves] $far]
+foreach move [lrange $moves 0 9] {
+  puts $report [format "  %7.1f um  %-44s from %7.1f %7.1f to %7.1f %7.1f" {*}$move]
+}
 puts $report [format "mean arrival, slow corner, mode w: clk_core %.3f ns, clk_cfg %.3f ns (%d delay buffers)" \
   $core_arrival $cfg_arrival $added]
 puts $report "trunk: [join [lmap net $trunk_nets { $net getName }] { -> }]"

@@ -257,6 +257,11 @@ proc spares::group {group site clock_net reset_net scan_net width row_height} {
         slgcp {
           set gate $inst
         }
+        buf8 {
+          # Keeps the tiehi loaded for a fix that moves GATE onto it
+          lappend high [$inst findITerm A]
+          lappend held $inst
+        }
         default {
           foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} { lappend low $iterm }
@@ -268,18 +273,19 @@ proc spares::group {group site clock_net reset_net scan_net width row_height} {
   }
 
   # Flops and gate stay free of dont_touch, because the tree stage rewires
-  # their clock pins and a held instance refuses that (ODB-0370). GATE is
-  # tied high: with a constant low enable the timer would see the flops
-  # unclocked in the functional modes.
+  # their clock pins and a held instance refuses that (ODB-0370)
   set gated [odb::dbNet_create $block spare_${group}_clock]
   $gated setSigType CLOCK
   [$gate findITerm CLK] connect $clock_net
   [$gate findITerm GCLK] connect $gated
   [$gate findITerm SCE] connect $scan_net
-  lappend high [$gate findITerm GATE]
   foreach flop $flops {
     lappend low [spares::flop $flop $gated $reset_net $scan_net]
   }
+
+  # GATE follows the first flop, which resets low, so the group clocks only
+  # in shift. A tied-low GATE would leave the flops unclocked for the timer.
+  [$gate findITerm GATE] connect [[[lindex $flops 0] findITerm Q] getNet]
 
   # Held once tied and powered, since a held instance takes no new
   # connection (ODB-0369) and global_connect passes it over

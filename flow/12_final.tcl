@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 load_stage 11_eco.odb
 set block [ord::get_db_block]
@@ -18,6 +19,7 @@ if {[check_antennas -report_file $flow_out/reports/antennas_final.txt]} {
 }
 
 # The router's patches stay in the database, written ahead of any extraction
+unchain_wires
 write_db $flow_out/final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $flow_out/final.v
@@ -33,4 +35,14 @@ foreach net {VDD VSS} {
 }
 report_design_area
 report_spare_cells "the ECO" $flow_out/reports/spare_cells_final.txt
+
+# Last, because the extractor orders the wires again in the database it
+# holds and leaves the router's patches out
+extract_as_signoff slow $flow_out/reports/final_slow.spef
+if {[catch {exec python3 [file join [file dirname [info script]] spef_opens.py] \
+    $flow_out/reports/final_slow.spef} opens]} {
+  file delete $flow_out/final.odb
+  error "the extraction splits routed nets\n$opens"
+}
+puts $opens
 puts "Saved $flow_out/final.odb"

@@ -55,3 +55,158 @@ proc extract_as_signoff {corner spef} {
   write_spef $spef
   return $scale
 }
+
+# ============================================================================
+# Wire order
+# ============================================================================
+
+# Paths of a net's wire as {layer type rule items}. Items are {point x y},
+# {point x y ext}, {via via} and {rect dx1 dy1 dx2 dy2}. Only the router's
+# plain paths are expected, and any other opcode stops the flow.
+proc wire_paths {net} {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH} {
+      if {[llength $path]} { lappend paths $path }
+      set path [list [$decoder getLayer] [$decoder getWireType] "" {}]
+      continue
+    }
+    if {![llength $path]} {
+      error "net [$net getName]: the wire does not begin with a path"
+    }
+    set items [lindex $path 3]
+    if {$op == $odb::dbWireDecoder_RULE} {
+      lset path 2 [$decoder getRule]
+      continue
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend items [concat point [$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend items [concat point [$decoder getPoint_ext]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items [list via [$decoder getTechVia]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      # The decoder hands a patch's offsets back only by reference, so they
+      # are read from the wire's data
+      set index [$decoder getJunctionId]
+      lappend items [concat rect [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }]]
+    } else {
+      error "net [$net getName]: wire opcode $op is not a plain router path"
+    }
+    lset path 3 $items
+  }
+  if {[llength $path]} { lappend paths $path }
+  return $paths
+}
+
+# First and last point of a path, each as {x y layer}
+proc path_ends {path} {
+  lassign $path layer type rule items
+  set first ""
+  foreach item $items {
+    switch [lindex $item 0] {
+      point {
+        lassign $item kind x y
+        if {$first eq ""} { set first [list $x $y [$layer getName]] }
+      }
+      via {
+        set via [lindex $item 1]
+        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+    }
+  }
+  return [list $first [list $x $y [$layer getName]]]
+}
+
+proc paths_chain {before after} {
+  if {$before eq "" || $after eq ""} { return 0 }
+  return [expr {[lindex [path_ends $before] 1] eq [lindex [path_ends $after] 0]}]
+}
+
+proc chained_paths {paths} {
+  set count 0
+  for {set index 1} {$index < [llength $paths]} {incr index} {
+    incr count [paths_chain [lindex $paths [expr {$index - 1}]] [lindex $paths $index]]
+  }
+  return $count
+}
+
+# The extractor orders every wire again from its paths, and a path that
+# starts on the point where the one before it ended becomes one run through
+# that point. Where three more wire ends or vias meet on such a point, the
+# ordering kept the wrong one of their overlaps and cut the net in two,
+# although the shapes join (run r30, spare_g08_tielo_2_net at 146.88 780.78
+# on Metal2). Each such path is written from its other end when it is a
+# single segment, or else moved to where it joins neither neighbour. The
+# shapes stay exactly as routed.
+proc unchain_wires {} {
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL"} continue
+    set paths [wire_paths $net]
+    if {![chained_paths $paths]} continue
+
+    # Reversal first
+    set written {}
+    set moved {}
+    foreach path $paths {
+      set reversed $path
+      set items [lindex $path 3]
+      if {[llength $items] == 2 && [lsearch -not -index 0 $items point] < 0} {
+        lset reversed 3 [lreverse $items]
+      }
+      if {![paths_chain [lindex $written end] $path]} {
+        lappend written $path
+      } elseif {![paths_chain [lindex $written end] $reversed]} {
+        lappend written $reversed
+      } else {
+        lappend moved $path
+      }
+    }
+
+    # Vias and patches that are left
+    foreach path $moved {
+      set placed 0
+      for {set index 0} {$index <= [llength $written] && !$placed} {incr index} {
+        set before [expr {$index ? [lindex $written [expr {$index - 1}]] : ""}]
+        if {![paths_chain $before $path] && ![paths_chain $path [lindex $written $index]]} {
+          set written [linsert $written $index $path]
+          set placed 1
+        }
+      }
+      if {!$placed} {
+        error "net [$net getName]: a path joins its neighbours wherever it is placed"
+      }
+    }
+
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach path $written {
+      lassign $path layer type rule items
+      if {$rule eq ""} {
+        $encoder newPath $layer $type
+      } else {
+        $encoder newPath $layer $type $rule
+      }
+      foreach item $items {
+        switch [lindex $item 0] {
+          point { $encoder addPoint {*}[lrange $item 1 end] }
+          via { $encoder addTechVia [lindex $item 1] }
+          rect { $encoder addRect {*}[lrange $item 1 end] }
+        }
+      }
+    }
+    $encoder end
+    set after [wire_paths $net]
+    if {[llength $after] != [llength $paths] || [chained_paths $after]} {
+      error "net [$net getName]: the wire was not written again as planned"
+    }
+    incr changed
+  }
+  puts "Wire order: $changed nets written again"
+}

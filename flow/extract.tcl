@@ -2,6 +2,8 @@
 # extract.tcl : extraction of a routed block as sign-off extracts it
 # ----------------------------------------------------------------------------
 
+set ::extract_dir [file dirname [file normalize [info script]]]
+
 # The resistance of every cut layer in the kit's technology LEF
 proc kit_cut_resistances {lef} {
   set handle [open $lef]
@@ -54,6 +56,35 @@ proc extract_as_signoff {corner spef} {
   adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $spef
   return $scale
+}
+
+# The extraction orders the wires of the block it holds again and drops the
+# router's patches: a block saved after an extraction in the same session
+# showed 0 of the 84,348 patches of run r29's routed block, and the
+# minimum-area markers of the touch-up in runs r20 and r22 came from it. A
+# session that goes on routing therefore extracts a saved copy in a session
+# of its own and reads the SPEF files back.
+proc extract_apart {tag corners} {
+  set odb $::flow_out/${tag}_extract.odb
+  foreach corner $corners {
+    file delete $::flow_out/${tag}_$corner.spef
+  }
+  write_db $odb
+  set command [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  array set ::env [list EXTRACT_ODB $odb EXTRACT_CORNERS $corners EXTRACT_PREFIX $::flow_out/$tag]
+  try {
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    exec $command -exit -no_init -no_splash -threads $threads [file join $::extract_dir extract_session.tcl] \
+      >@ stdout 2>@ stderr
+  } finally {
+    unset ::env(EXTRACT_ODB) ::env(EXTRACT_CORNERS) ::env(EXTRACT_PREFIX)
+    file delete $odb
+  }
+  foreach corner $corners {
+    if {![file exists $::flow_out/${tag}_$corner.spef]} {
+      error "extraction of $tag at $corner wrote no SPEF"
+    }
+  }
 }
 
 # ============================================================================

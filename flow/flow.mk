@@ -60,8 +60,9 @@ $(call flow_stamp,8_repair,$(FLOW_STAMPS)/7_cts flow/8_repair.tcl $(FLOW_LAYOUT)
 $(call flow_stamp,9_grt,$(FLOW_STAMPS)/8_repair flow/9_grt.tcl $(FLOW_LAYOUT))
 $(call flow_stamp,10_route,$(FLOW_STAMPS)/9_grt flow/10_route.tcl $(FLOW_LAYOUT))
 $(call flow_stamp,11_eco,$(FLOW_STAMPS)/10_route flow/11_eco.tcl flow/touchup.tcl flow/extract.tcl \
-  $(FLOW_LAYOUT))
-$(call flow_stamp,12_final,$(FLOW_STAMPS)/11_eco flow/12_final.tcl flow/spares.tcl $(FLOW_LAYOUT))
+  flow/extract_session.tcl flow/8_repair.tcl $(FLOW_LAYOUT))
+$(call flow_stamp,12_final,$(FLOW_STAMPS)/11_eco flow/12_final.tcl flow/spares.tcl flow/extract.tcl \
+  flow/spef_opens.py $(FLOW_LAYOUT))
 
 # ============================================================================
 # Synthesis

@@ -50,9 +50,10 @@ export ANTENNA_SPLIT_BUFFER        = sg13g2_buf_4
 export ROUTE_FILL_CELLS            = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# After its reroute the ECO can repair the routed block once more, on
-# extracted parasitics, and route what changed in the same session
-# (flow/touchup.tcl). It is off: in runs r20 and r22 the second detailed
-# route left 42,296 Metal2, 4,073 Metal3 and 1,236 Metal4 minimum-area
-# markers in the sign-off's DRC, on nets it did not change.
-export ECO_TOUCHUP                 = 0
+# After its reroute the ECO repairs the routed block once more, with its
+# clock step, on extracted parasitics, and routes what changed in the same
+# session (flow/touchup.tcl). The 42,296 Metal2, 4,073 Metal3 and 1,236
+# Metal4 minimum-area markers of runs r20 and r22, on nets the touch-up did
+# not change, were the router's patches that an extraction in the routing
+# session dropped; it now extracts in a session of its own.
+export ECO_TOUCHUP                 = 1

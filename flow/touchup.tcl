@@ -16,7 +16,10 @@
 # its own wires at off-grid SRAM pins and ports (DRT-1010, a non-orthogonal
 # wire); with those nets cleared it read the remaining wires with 490,000
 # violations (shorts and minimum area), so the touch-up stays in the session
-# whose router holds the wires it drew.
+# whose router holds the wires it drew. The clock step of the ECO runs here
+# again, so that its splits and SRAM buffers are judged on the wires that
+# sign-off reads, and every extraction is made in a session of its own on a
+# saved copy, which keeps the router's patches in this one.
 
 proc touchup_state {label} {
   set handle [open $::flow_out/reports/touchup.txt a]
@@ -35,9 +38,7 @@ proc touchup_state {label} {
 # the extraction shows. With the source set to the detailed routes, the
 # repairs read the extraction and estimate only the nets they change.
 proc touchup_extract {tag corners} {
-  foreach corner $corners {
-    extract_as_signoff $corner $::flow_out/${tag}_$corner.spef
-  }
+  extract_apart $tag $corners
   foreach corner $corners {
     read_spef -corner $corner $::flow_out/${tag}_$corner.spef
   }
@@ -71,7 +72,7 @@ proc buffer_clock_pin {iterm tag x y} {
 # corner, as in the ECO's clock splits) is taken out again. The repairs
 # that follow see the later SRAM clock. The ECO calls this on the routed
 # block's extraction, ahead of its repairs.
-proc balance_sram_clocks {} {
+proc balance_sram_clocks {tag} {
   set block [ord::get_db_block]
   set_case_analysis 0 [get_ports test_mode]
   set earliest 1e30
@@ -83,7 +84,7 @@ proc balance_sram_clocks {} {
   if {$earliest >= 1e30} {
     error "balance_sram_clocks: no register clocked by clk_core"
   }
-  set handle [open $::flow_out/reports/sram_clocks.txt w]
+  set handle [open $::flow_out/reports/sram_clocks_$tag.txt w]
   puts $handle [format "earliest register clock pin of clk_core: %.3f ns" $earliest]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -114,64 +115,150 @@ proc balance_sram_clocks {} {
   unset_case_analysis [get_ports test_mode]
 }
 
-# A few small leaf trees near the clock entry reach their registers well
-# ahead of the rest (run r25: two registers of the configuration bridge at
-# 1.974 ns, the first percentile at 2.101 ns, skew 0.625 ns against 0.6).
-# A leaf buffer whose every register arrives more than 20 ps before that
-# percentile gets one more buffer in front of it, once. The repairs that
-# follow see the later clock.
-proc delay_early_leaves {} {
-  set block [ord::get_db_block]
-  set_case_analysis 0 [get_ports test_mode]
-  set arrivals {}
-  set arrival_at [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![get_property $pin is_register_clock]} continue
-    if {[lsearch [lmap clock [get_property $pin clocks] { get_name $clock }] clk_core] < 0} continue
-    set arrival [get_property $pin arrival_max_rise]
-    lappend arrivals $arrival
-    dict set arrival_at [[sta::sta_to_db_pin $pin] getId] $arrival
-  }
-  if {[llength $arrivals] < 100} {
-    error "delay_early_leaves: [llength $arrivals] registers clocked by clk_core"
-  }
-  set arrivals [lsort -real $arrivals]
-  set floor [expr {[lindex $arrivals [expr {[llength $arrivals] / 100}]] - 0.02}]
-  set handle [open $::flow_out/reports/early_leaves.txt w]
-  puts $handle [format "registers of clk_core: %d, first percentile less 20 ps: %.3f ns" [llength $arrivals] $floor]
+# ============================================================================
+# Clock step
+# ============================================================================
 
-  set early {}
-  foreach inst [$block getInsts] {
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# Mean position of the load pins in a list of {distance iterm} entries
+proc load_centroid {entries} {
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    lassign [center [[lindex $entry 1] getInst]] load_x load_y
+    set x [expr {$x + $load_x / [llength $entries]}]
+    set y [expr {$y + $load_y / [llength $entries]}]
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+# A clock buffer's loads are split in two by position, and the far half goes
+# to a copy of the buffer placed among them. A buffer with one load is left
+# as it is, since the split would move that load and leave it driving nothing.
+proc split_clock_buffer {buffer} {
+  set net [[$buffer getFirstOutput] getNet]
+  set loads [net_loads $net]
+  if {[llength $loads] < 2 || [llength [$net getBTerms]]} {
+    return 0
+  }
+  lassign [center $buffer] bx by
+  set keyed {}
+  foreach iterm $loads {
+    lassign [center [$iterm getInst]] x y
+    lappend keyed [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set near [lrange $keyed 0 [expr {$half - 1}]]
+  set far [lrange $keyed $half end]
+
+  incr ::split_count
+  set name "[$buffer getName]_${::split_tag}_split_$::split_count"
+  set copy [odb::dbInst_create $::block [$buffer getMaster] $name]
+  $copy setLocation {*}[load_centroid $far]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  set copy_net [odb::dbNet_create $::block "${name}_net"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+
+  # The buffer moves among the loads it keeps. Left where the tree builder
+  # put it, it drove its two nearest loads 130 um away at a 0.17 ns edge,
+  # the latest registers of run r25.
+  $buffer setLocation {*}[load_centroid $near]
+  return 1
+}
+
+# A buffer of the clock network is one whose input carries a clock
+proc clock_buffers {} {
+  set buffers {}
+  foreach inst [$::block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-    set latest ""
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {![dict exists $arrival_at [$iterm getId]]} { set latest ""; break }
-      set arrival [dict get $arrival_at [$iterm getId]]
-      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
-    }
-    if {$latest ne "" && $latest < $floor} {
-      lappend early [list $inst $latest]
+    if {[output_net $inst] eq "NULL"} continue
+    if {[llength [get_property [get_pins [$inst getName]/A] clocks]]} {
+      lappend buffers $inst
     }
   }
+  return $buffers
+}
 
-  foreach entry $early {
-    lassign $entry leaf latest
-    set tag clk_early_[string map {/ _ \\ _ [ _ ] _} [$leaf getName]]
-    set box [$leaf getBBox]
-    buffer_clock_pin [$leaf findITerm A] $tag [$box xMin] [$box yMin]
-    puts $handle [format "%-60s latest register %.3f ns, buffer %s" [$leaf getName] $latest $tag]
+# Stops on any cell of the clock network, other than a register or a macro,
+# whose output net has no load. The tree builder's dummy loads have no
+# output net at all and are left out.
+proc check_clock_loads {} {
+  set empty {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_flop $inst]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [net_loads $net]] || [llength [$net getBTerms]]} continue
+    set clocked [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength [get_property $pin clocks]]} { set clocked 1 }
+    }
+    if {$clocked} { lappend empty [$inst getName] }
   }
-  puts $handle "leaf buffers delayed: [llength $early]"
-  close $handle
-  puts "Early clock leaves: [llength $early] delayed"
-  unset_case_analysis [get_ports test_mode]
+  if {[llength $empty]} {
+    error "[llength $empty] clock cells drive no load: [join [lrange $empty 0 9] {, }]"
+  }
+  puts "Clock network: every cell drives a load"
+}
+
+set ::split_count 0
+# Liberty's fanout limit of 8 holds on clock nets too, and the sign-off
+# allows 150 ps of slew at a clock pin at the typical corner. The slow
+# corner's 190 ps stands for it here.
+proc clock_step {tag} {
+  set ::split_tag $tag
+  set clock_slew_limit 0.19
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach inst [clock_buffers] {
+      if {[llength [net_loads [[$inst getFirstOutput] getNet]]] > 8} { lappend drivers $inst }
+    }
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {![get_property $pin is_register_clock]} continue
+      if {[get_property $pin slew_max_rise] <= $clock_slew_limit} continue
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    set split 0
+    foreach buffer $drivers {
+      incr split [split_clock_buffer $buffer]
+    }
+    puts "Clock split round $round: [llength $drivers] buffers found, $split split"
+    if {!$split} break
+  }
+  check_clock_loads
+  balance_sram_clocks $tag
 }
 
 proc touch_up {corners} {
   set block [ord::get_db_block]
+  set ::block $block
   rename_nets_apart
   file delete -force $::flow_out/reports/touchup.txt
   touchup_extract touchup $corners
@@ -179,11 +266,14 @@ proc touch_up {corners} {
 
   set cells_before [dict create]
   foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   remove_fillers
   global_route -start_incremental
+
+  # The clock step reads the wires that sign-off reads
+  clock_step touchup
 
   # Unchanged cells stay where they are; only new and resized cells move
   foreach inst [$block getInsts] {
@@ -200,17 +290,21 @@ proc touch_up {corners} {
   repair_timing -setup -setup_margin 0.03 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 
-  set_placement_padding -global -left 1 -right 1
+  # Only the cells that move get a free site each side, because some
+  # neighbours in the routed block stand closer and the placer's own check
+  # then fails on them (DPL-0033)
+  set_placement_padding -global -left 0 -right 0
   set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name] ||
-        [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+        [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus PLACED
+      dpl::set_padding_inst $inst 1 1
       incr added
     }
   }
-  puts "Touch-up: $added new or resized cells"
+  puts "Touch-up: $added new, resized or moved cells"
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -232,4 +326,20 @@ proc touch_up {corners} {
   # sign-off); sign-off and the clock check judge the saved block.
   touchup_extract touchup_routed $corners
   touchup_state routed
+  write_clock_sinks $::flow_out/reports/eco_clock_sinks.txt
+}
+
+# Late and early arrival and slew at every clk_core sink, in the clock
+# check's format, from the parasitics last read
+proc write_clock_sinks {file} {
+  set_case_analysis 0 [get_ports test_mode]
+  set handle [open $file w]
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[lsearch [lmap clock [get_property $pin clocks] { get_name $clock }] clk_core] < 0} continue
+    puts $handle [format "sink %s clk_core %.4f %.4f %.4f" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_property $pin slew_max_rise]]
+  }
+  close $handle
+  unset_case_analysis [get_ports test_mode]
 }

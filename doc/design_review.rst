@@ -177,13 +177,73 @@ S6     The requirements want every cell to serve the     medium    No change. Se
        function, and the spares serve none until a fix.            late fix in the metal layers. The spares are
                                                                    placed by the flow, not written in the RTL,
                                                                    and every input is tied.
-S7     GATE is tied high, so the spare flops and gates   low       No change yet. With GATE tied low the timer     sign-off power; make
-       clock every cycle, about 0.4 mW at typical in W             sees no clock at the group's flops in mode w,   power-groups
-       (Liberty estimate).                                         and the scan inputs behind them become
-                                                                   unconstrained endpoints, which the flow's
-                                                                   constraint check stops on (tried on one group
-                                                                   of a placed database). Run r27 measured the
-                                                                   cost: 1.6 mW more in the clock network, 2.2 mW
-                                                                   in all (57.02 against 54.86 mW).
+S7     GATE is tied high, so the spare flops and gates   low       GATE follows the Q of the group's first spare   sign-off constrained
+       clock every cycle, about 0.4 mW at typical in W             flop, which resets low, so the group's flops    (early, placed block);
+       (Liberty estimate).                                         clock only in shift. The buf_8 input takes the  scan shift check; sign-off
+                                                                   tiehi, which a fix that takes a flop can use    power; make power-groups
+                                                                   for GATE. A tie-low GATE failed the sign-off's
+                                                                   constrained check in w, n and shift, because
+                                                                   OpenSTA takes GCLK as constant 0 even with SCE
+                                                                   at 1, which left 56 scan inputs after spare
+                                                                   flops unconstrained. Run r27 measured the cost
+                                                                   of the running clock at 1.6 mW in the clock
+                                                                   network and 2.2 mW in all (57.02 against 54.86
+                                                                   mW).
 =====  ================================================  ========  ==============================================  ==========================
 
+Equal-depth clock tree and spare clock enable
+=============================================
+
+The clock tree was changed so that every clk_core sink lies at the same depth and no leaf cell stands across an SRAM
+from its loads, and the spare groups' clock gates were given an enable from a spare flop (Specification, sections 6.4
+and 8.4). Those two sections were given with the requirements to a reviewer who had no part in them, with figures
+estimated from the kit's Liberty tables. The findings are listed below. The nine-cell depth with and without free
+registers, the fanouts of the H-tree buffers, the W and N insertion match, the merge cell's rise and fall, the clk_cfg
+delay chain across corners, the fast-corner skew, and the spare group's reset, shift, capture, enable timing, tie fanouts
+and metal fix were worked through and found sound.
+
+=====  ================================================  ========  ==============================================  ==========================
+ID     Failing case                                      Severity  Fix                                             Covered by
+=====  ================================================  ========  ==============================================  ==========================
+C1     Equal depth is not equal delay. From the          medium    No clone or free buffer serves more than 32     clock check (runs r32,
+       splitter input a one-register leaf (two buf_8)              registers of one region, which section 6.4 now  r33)
+       reaches its register in 0.51 ns at the slow                 states, so the 256-register case cannot arise.
+       corner, a clone driving a builder tree of 32                The spread that is left is measured on the
+       registers in 0.84 ns, and a clone of 256                    routed block.
+       registers would take 1.19 ns (Liberty estimate),
+       0.67 ns apart.
+C2     The budget table misses the 2.7 ns insertion      high      Insertion is judged on the routed, extracted    clock check (runs r32,
+       target at the slow corner: derived 2.77 ns, and             block by the clock check, whose latest sink is  r33)
+       the latest leaf measured at placement 2.74 ns.              the insertion figure (r29: 2.660 ns). The
+                                                                   equal-depth tree lowers it, because the late
+                                                                   sinks of r29 lost their extra level.
+C3     An SRAM whose capture registers sit behind a      medium    No change to the rule. The clock check          clock check (runs r32,
+       clone in a region without free registers arrives            compares every SRAM with its own capture        r33)
+       0.33 ns before them (Liberty estimate), against             registers and fails beyond 0.3 ns (r29: 0.154
+       the 0.3 ns allowed, and the ECO's SRAM rule                 ns at worst).
+       fires only when an SRAM arrives before every
+       register of the block.
+C4     Registers on the far side of an SRAM strip are    medium    Loads on both sides of an SRAM now get a clone  clock check (runs r32,
+       fed around the stack through a mouth, 540 to 860            or buffer on each side, and the split puts the  r33)
+       um of wire, and arrive 0.07 to 0.13 ns late                 long wire above the clone, where a splitter
+       (Liberty and assumed wire values).                          drives it, instead of below a slow gate. The
+                                                                   remaining detours are measured.
+C5     Leaf region 32 holds no rows, so its leaf tap     low       A half of the core without registers gets no    tree stage's load check
+       would stand without a load.                                 branch of the H-tree, which section 6.4 now
+                                                                   states, and its parent drives three taps.
+C6     Each buffer that the ECO adds on an SRAM clock    low       The ECO repairs hold in every mode after its    sign-off timing (run r33)
+       delays it by 0.137 ns at the slow corner and                clock step, and the touch-up repairs hold
+       adds as much to the hold time of every SRAM                 again after the step on its own wires.
+       input.
+P1     The table counts 96 spare flops, but 32 groups    low       The table now gives 98, 96 on clk_core and 2    spare list
+       of three and the clk_cfg pair make 98.                      on clk_cfg.
+P2     The clk_cfg spare pair stands on clk_cfg's root,  medium    No change. The flow repairs hold in shift,      sign-off timing in shift
+       ahead of the buf_2 delay chain, so at the fast              which covers the chain (r29: worst hold in      (run r33)
+       corner it is clocked about 1 ns before the next             shift +0.045 ns at the fast corner). A fix
+       element of chain 0, and a later fix that feeds a            that uses the pair for function must take hold
+       configuration register from it needs hold delay             delay from a nearby group.
+       that the pair has no spare for.
+P3     The requirements want every cell to serve the     low       As S6.                                          structure and scan checks
+       function, and 803 spare cells, 98 of them on the
+       scan chains, serve none until a fix.
+=====  ================================================  ========  ==============================================  ==========================

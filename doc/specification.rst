@@ -523,13 +523,23 @@ allows. Below the centre tap the tree is designed rather than left to the stock 
 * the trunk is a ``sg13g2_buf_8`` at the test mux and a ``sg13g2_buf_16`` at the core centre (the tap),
 * an H-tree halves the core five times into 32 leaf regions, with a ``sg13g2_buf_16`` after halvings 1, 3 and 5, so
   that every leaf tap lies at the same electrical distance from the tap,
+* a half without registers gets no branch, so the region under the SRAMs at the east edge has no leaf tap,
 * every register goes to its nearest leaf tap, and each clock gate is cloned once for every leaf region it serves, so
-  that the gate takes the place of one buffer level, with one ``sg13g2_buf_8`` for a region's free registers,
+  that the gate takes the place of one buffer level, with one ``sg13g2_buf_8`` for a region's free registers, and a
+  region's share of more than 32 registers of one gate or of its free registers is split among several clones or
+  buffers, so that the builder's trees below them keep two levels,
+* a gate's or a region's registers that lie on both sides of an SRAM get one clone or buffer on each side, and each
+  such cell is placed at its loads' centroid, moved off the macros before it is legalized,
+* every leaf tap drives its clones and free buffers through the same number of ``sg13g2_buf_16`` splitter levels, as
+  many as the fullest tap needs (one level for up to 64 loads),
 * the stock builder works only below each clone and free buffer, without insertion-delay balancing or dummy loads,
-* each SRAM clock pin gets its own buffer on the ungated net of the leaf region that holds most of its capture
-  registers (the net of the region's free registers, or the leaf tap with two more buffers in place of the gate and
-  the builder's root), because an SRAM must see every clock edge, and the stage stops if a clock gate of the design
-  lies on an SRAM's clock path,
+  and a clone or free buffer with one register gets two ``sg13g2_buf_8`` in place of the builder's two levels,
+* each SRAM clock pin is hung on the ungated net of the leaf region that holds most of its capture registers. On the
+  net of the region's free registers it gets one buffer below the builder's root. In a region without free registers
+  it gets a buffer among the tap's loads in place of a gate and two more in place of the builder's levels. An SRAM must
+  see every clock edge, and the stage stops if a clock gate of the design lies on an SRAM's clock path,
+* the stage counts the cells from the clk_core mux to every sink, SRAM clock pins included, and stops unless every
+  sink lies at the same depth (nine cells),
 * an SRAM clock pin that still arrives before every register clock pin of clk_core on the routed block's extraction
   gets one more ``sg13g2_buf_8`` beside it in the ECO, up to two, so that no SRAM sets the tree's skew (the two map
   SRAMs in runs r20 to r23).
@@ -768,22 +778,28 @@ Cell                     Count  Use
 ``sg13g2_buf_8``         1      a long net or a high fanout
 ``sg13g2_sdfrbpq_1``     3      new state, with asynchronous reset and scan
 ``sg13g2_slgcp_1``       1      the clock of the group's flops, with an enable
-``sg13g2_tielo``         4      ties of the inputs
-``sg13g2_tiehi``         1      tie of the clock gate's enable
+``sg13g2_tielo``         4      ties of the gate inputs and of the flops' ``D``
+``sg13g2_tiehi``         1      tie of the ``sg13g2_buf_8`` input, and a high enable for a fix
 =======================  =====  ==========================================================================
 
-Every input of a spare gate is tied low through ``sg13g2_tielo`` cells with at most eight loads each, and every output
-is left open. The spare gates and tie cells are marked dont_touch, so repair neither removes nor resizes them. The flops
-and the clock gate are not marked, because the clock-tree stage reconnects their clock pins and cannot do so on a held
-cell.
+Every input of a spare gate is tied low through ``sg13g2_tielo`` cells with at most eight loads each, except the input
+of the ``sg13g2_buf_8``, which keeps the ``sg13g2_tiehi`` loaded. Every output is left open. The spare gates and tie
+cells are marked dont_touch, so repair neither removes nor resizes them. The flops and the clock gate are not marked,
+because the clock-tree stage reconnects their clock pins and cannot do so on a held cell.
 
 The three flops of a group are clocked through the group's ``sg13g2_slgcp_1``. Its ``CLK`` is connected to the clk_core
 root before the tree is built, and the tree stage hangs it on the region's leaf tap like any clock gate of the design, so
-the spare flops are balanced sinks at the depth of the design's gated registers. ``GATE`` is tied high and ``SCE`` is on
-``scan_en``. A fix can use a flop as a free register as it stands, or connect ``GATE`` to a new enable, with no change to
-the clock tree in either case. The flops reset from ``rst_n``, the synchronized core reset (section 7.1), and take ``D``
-from a tie cell. They are stitched into the scan chains with the other clk_core flops (section 9), so a spare flop taken
-into use keeps its scan connections.
+the spare flops are balanced sinks at the depth of the design's gated registers. The flops reset from ``rst_n``, the
+synchronized core reset (section 7.1), and take ``D`` from a tie cell. They are stitched into the scan chains with the
+other clk_core flops (section 9), so a spare flop taken into use keeps its scan connections.
+
+``SCE`` of the clock gate is on ``scan_en``, and ``GATE`` is driven by the ``Q`` of the group's first flop
+(``spare_gNN_sdfrbp_0``), which also continues into its scan chain. That flop resets low and loads 0, so after reset the
+gate is closed and the group's flops are clocked only while ``scan_en`` is asserted. Because the enable comes from a
+register, the timer still sees every spare flop clocked and timed in every mode. A ``GATE`` tied low would not do this,
+because OpenSTA then takes ``GCLK`` as constant even with ``SCE`` at 1, and the scan inputs after the spare flops become
+unconstrained endpoints. A fix that takes a spare flop into use moves ``GATE`` in metal to its own enable, or to the
+group's ``sg13g2_tiehi`` for a register that loads on every cycle, with no change to the clock tree.
 
 Every channel between facing SRAMs that holds no group of the H-tree regions gets a group of its own, since no wire
 crosses a strip north to south and a spare outside is reached only through a mouth. This adds one group, in the
@@ -793,21 +809,22 @@ configuration part of chain 0, ahead of its lockup latch.
 
 The totals are given below. The share is taken of the 949,657 um2 of standard cells of run r26, without fill.
 
-=======================================  =================================
+=======================================  ====================================
 Item                                     Value
-=======================================  =================================
+=======================================  ====================================
 Groups                                   32, and the clk_cfg pair
 Cells per group                          25 (20 spares, 5 ties)
 Cells                                    803
-Spare flops                              96 (2 on clk_cfg)
+Spare flops                              98 (96 on clk_core, 2 on clk_cfg)
 Area per group                           406.4 um2
 Area                                     13,140 um2
 Share of standard-cell area              1.38%
 Core utilization added                   0.51 points
-=======================================  =================================
+=======================================  ====================================
 
 The list of spare instances, with cell, position and group, is written by the placement stage and again after the ECO.
-The sign-off's structure check judges a spare cell by its inputs, so every input is tied. The equivalence check compares
+The sign-off's structure check judges a spare cell by its inputs, so every input is tied or, for the clock gates'
+``GATE``, driven by a flop. The equivalence check compares
 the netlist with ``scan_en`` at 0, where a spare flop reaches no compared point.
 
 A metal-only change is made on the released block's DEF and routed with every other net held as a special net, so the

@@ -216,11 +216,12 @@ C2     The budget table misses the 2.7 ns insertion      high      Insertion is 
        target at the slow corner: derived 2.77 ns, and             block by the clock check, whose latest sink is  r33)
        the latest leaf measured at placement 2.74 ns.              the insertion figure (r29: 2.660 ns). The
                                                                    equal-depth tree lowers it, because the late
-                                                                   sinks of r29 lost their extra level.
+                                                                   sinks of r29 lost their extra level (r33:
+                                                                   2.455 ns).
 C3     An SRAM whose capture registers sit behind a      medium    No change to the rule. The clock check          clock check (runs r32,
        clone in a region without free registers arrives            compares every SRAM with its own capture        r33)
        0.33 ns before them (Liberty estimate), against             registers and fails beyond 0.3 ns (r29: 0.154
-       the 0.3 ns allowed, and the ECO's SRAM rule                 ns at worst).
+       the 0.3 ns allowed, and the ECO's SRAM rule                 ns at worst, r33: 0.145 ns).
        fires only when an SRAM arrives before every
        register of the block.
 C4     Registers on the far side of an SRAM strip are    medium    Loads on both sides of an SRAM now get a clone  clock check (runs r32,

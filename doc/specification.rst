@@ -542,7 +542,8 @@ allows. Below the centre tap the tree is designed rather than left to the stock 
   sink lies at the same depth (nine cells),
 * an SRAM clock pin that still arrives before every register clock pin of clk_core on the routed block's extraction
   gets one more ``sg13g2_buf_8`` beside it in the ECO, up to two, so that no SRAM sets the tree's skew (the two map
-  SRAMs in runs r20 to r23).
+  SRAMs in runs r20 to r23 and r33), and the ECO's touch-up repeats this step, with the fanout and slew splits, on the
+  extraction of the ECO's own wires.
 
 The trunk and H-tree run on Metal4 and Metal5 with double width and double spacing. Liberty's fanout limit of 8 holds on
 every clock net, and no clock cell is left without a load. The budget below is derived from the Liberty tables at the
@@ -560,7 +561,9 @@ Total                    2.55         2.77              2.66              1.37  
 =======================  ===========  ================  ================  ================  ================
 
 The mux chain is the port's drive and four cells, and the kit has one size of clock gate, so it cannot reach the 0.50
-ns planned. The total leaves 0.04 ns below the 2.7 ns target at the slow corner, and every 100 um that the clock pins
+ns planned. The table is the plan, with the mean leaf. On the routed and extracted block of run r33 the latest sink
+arrives at 2.455 ns and the skew is 0.382 ns at the slow corner. The total leaves 0.04 ns below the 2.7 ns target at the
+slow corner, and every 100 um that the clock pins
 stand east of the core centre adds about 0.07 ns to the trunk. The skew target is 0.6 ns in each functional mode, and
 each SRAM is held within 0.3 ns of its capture registers. The clk_cfg tree is delayed at its root by a chain of
 ``sg13g2_buf_2`` to clk_core's mean arrival within 0.3 ns, because the two are timed synchronously in w and the

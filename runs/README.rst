@@ -7,8 +7,9 @@ mode w with 5% derates and the specification's uncertainty. Up to r04 they come 
 placement with ideal clocks. r05 is read with placement parasitics after the tree, r06, r07, r10, r13, r15 and r16 at
 global route (r13 to r16 with ideal clocks), r12 after repair, and r08 and r09 by the whole ``signoff run`` with
 extracted parasitics, where hold is the worst over the three modes and the slow, typical and fast corners. r17 is read
-by ``signoff run --only slack,electrical,clocks``, r18, r20, r23 to r27, r29 and r30 by the whole run (the same through
-``make signoff`` but r18, and r20, r24 to r27, r29 and r30 from an empty build), r19 by the slack, electrical, clock, equivalence and gate-simulation checks, and r22
+by ``signoff run --only slack,electrical,clocks``, r18, r20, r23 to r27, r29, r30 and r33 by the whole run (the same through
+``make signoff`` but r18, and r20, r24 to r27, r29, r30 and r33 from an empty build), r32b by the structure, antenna,
+parasitics, electrical, slack and clock checks, r19 by the slack, electrical, clock, equivalence and gate-simulation checks, and r22
 by the whole run stopped during DRC. r22 reused r20's stages up to the detailed route. r10 and r12 were built on the placement of r09. Area is the standard-cell area (scan flops, ties and clock
 gates included; the nine macros add 533,224 um2), at the floorplan up to r04 and placed from r08 on.
 
@@ -49,6 +50,10 @@ r28     review additions, 147c69f    route (stopped)  n/a        n/a       n/a  
 r29     release 1.2, antenna split   sign-off         +0.295     0         +0.015         0         0          965,751
 r30     clock split at 150 ps        sign-off         +0.145     0         +0.037         0         0          965,992
 r31     r30 with early-leaf floor    sign-off (part)  not read   not read  not read       0         not read   n/a
+r29e    ECO routes changed nets      ECO (stopped)    n/a        n/a       n/a            n/a       n/a        n/a
+r32     equal-depth tree, touch-up   ECO (stopped)    n/a        n/a       n/a            0         n/a        n/a
+r32b    r32 without touch-up         sign-off (part)  +0.357     0         +0.055         0         not run    n/a
+r33     release 1.3                  sign-off         +0.257     0         +0.053         0         0          967,015
 ======  ===========================  ===============  =========  ========  =============  ========  =========  ============
 
 Each run's record:
@@ -78,7 +83,11 @@ Each run's record:
 - ``r27_spares_decap.rst``: the first build with spare cells and decap; sign-off fails on one antenna net.
 - ``r28_r30_release.rst``: the antenna split, release 1.2's run r29 and its clk_core skew (0.622 ns), and r30 and r31, whose
   clock changes missed skew again (0.616 and 0.603 ns) and failed the parasitics check on one spare tie net.
+- ``r26_r29_clock_tree.rst``: r26's and r29's clk_core trees sink by sink, and the causes of r29's skew.
+- ``r32_r33_release.rst``: the equal-depth tree (r32, r32b), the ECO that routes only its changed nets (r29e), the
+  touch-up's clock step on the ECO's own wires, the spare tie net's split extraction, the spare clock enable, and
+  release 1.3's run r33 (skew 0.382 ns).
 
-Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r29 is ``routed.png``, the placed
+Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r33 is ``routed.png``, the placed
 block of r26 and its SRAM stack are ``placed.png`` and ``placed_stack.png`` (``make picture``), and the figures that
 the sign-off's record check holds later runs to are in ``signoff.csv`` (written by ``signoff run --record``).

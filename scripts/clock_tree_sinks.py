@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 """Run: openroad -no_splash -no_init -exit -python scripts/clock_tree_sinks.py
             RUN CTS_ODB FINAL_ODB CLOCK_SINK_FILE OUT_JSON
-        python3 scripts/clock_tree_sinks.py render FIRST_JSON SECOND_JSON OUT_RST"""
+        python3 scripts/clock_tree_sinks.py render FIRST_JSON SECOND_JSON OUT_RST [FIRST_SECTION]"""
 
 import json
 import math
@@ -616,7 +616,7 @@ def sink_rows(run, other):
     return rows
 
 
-def render(first_path, second_path, out_path):
+def render(first_path, second_path, out_path, first_section=2):
     runs = []
     for path in (first_path, second_path):
         need_file(path)
@@ -636,7 +636,7 @@ def render(first_path, second_path, out_path):
     def section(title):
         lines.extend([title, "=" * len(title), ""])
 
-    section("2. Arrivals")
+    section(f"{first_section}. Arrivals")
     lines.append("Late arrivals of the clk_core sinks in mode w at the slow corner, from the clock check's sink lines:")
     lines.append("")
     rows = [["Sinks", first["sinks"], second["sinks"]]]
@@ -652,7 +652,7 @@ def render(first_path, second_path, out_path):
             for key in range(keys[0], keys[-1] + 1)]
     lines += table(["Bin (ns)", *names], rows) + [""]
 
-    section("3. Depth and tree cells")
+    section(f"{first_section + 1}. Depth and tree cells")
     lines.append(f"Cells from the output of {ROOT} to each sink in final.odb, the mux itself not counted:")
     lines.append("")
     depths = sorted({int(key) for run in runs for key in run["depths"]})
@@ -671,7 +671,7 @@ def render(first_path, second_path, out_path):
     lines += table(["Kind", f"{names[0]} 7_cts", f"{names[0]} final", f"{names[1]} 7_cts", f"{names[1]} final"],
                    rows) + [""]
 
-    number = 4
+    number = first_section + 2
     for run, other in ((first, second), (second, first)):
         rows = sink_rows(run, other)
         section(f"{number}. Sinks of {run['run']}")
@@ -732,8 +732,8 @@ def render(first_path, second_path, out_path):
 # Entry
 # ============================================================================
 
-if len(sys.argv) == 5 and sys.argv[1] == "render":
-    render(*sys.argv[2:5])
+if len(sys.argv) in (5, 6) and sys.argv[1] == "render":
+    render(*sys.argv[2:5], *[int(value) for value in sys.argv[5:6]])
 elif len(sys.argv) == 6:
     import odb
     import openroad

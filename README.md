@@ -8,40 +8,40 @@ SG13G2 at 122.88 MHz (slow corner), with nine SRAM macros. The specification is 
 registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and the chip integration notes in
 `doc/integration.rst`.
 
-![Routed layout, run r29](runs/routed.png)
+![Routed layout, run r33](runs/routed.png)
 
 ## Sign-off
 
-Release 1.2 is commit 331b62e, signed off at festoon_rse with one target of the specification missed. Its sign-off run,
-r29, is `make signoff` from a fresh clone with an empty `build/`: the whole flow at eight threads, the sign-off command
-(`signoff run signoff/festoon_rse.toml -j 8 --record`) and every own check beside it, and `make views` after the flow.
-It gives SIGNOFF PASS with 28 checks passing and an empty `signoff/pending`. Every own check passes except the clock
-check, which reads clk_core skew 0.622 ns at the slow corner in w and n against the specification's 0.6 ns (0.281 ns at
-the fast corner). `runs/r28_r30_release.rst` records r29 with the figures below.
+Release 1.3 is commit 76fb721, signed off at festoon_rse with every target of the specification met and every own check
+passing. Its sign-off run, r33, is `make signoff` from a fresh clone with an empty `build/` and the locked limits beside
+the clone: the whole flow at eight threads, the sign-off command (`signoff run signoff/festoon_rse.toml -j 8 --record`)
+and every own check beside it, and `make views` after it. It gives SIGNOFF PASS with 29 checks passing, the lock check
+among them, and an empty `signoff/pending`. `runs/r32_r33_release.rst` records r33 with the figures below. The commits
+after 76fb721 add documents, records and the scripts that make the records' tables (`scripts/clock_tree_sinks.py`,
+`scripts/run_figures.py`), which no stage reads, so the main branch builds release 1.3's layout.
 
-The commits after 331b62e add documents, records and the metal-only change route (`flow/metal_eco/`,
-`flow/metal_eco.mk`), which no stage of `make signoff` reads. Commit d2fb54e changed the ECO's clock step and was
-reverted by b953564 after its run r30 missed skew again (0.616 ns) and failed the sign-off's parasitics check on one
-spare tie net, so the main branch builds release 1.2's layout.
+Release 1.3 adds to release 1.2:
 
-Release 1.2 adds to release 1.1:
+- An equal-depth clock tree (specification, section 6.4). Loads on both sides of an SRAM get a clone or buffer on each
+  side, every leaf tap has the same splitter levels, an SRAM clock in a region without free registers takes a place
+  among the tap's loads, and single-register nets get two buffers. The tree stage stops unless all 7,257 clk_core sinks
+  lie at the same depth. clk_core skew is 0.382 ns at the slow corner (r29: 0.622) and insertion 2.455 ns (r29: 2.660).
+  The causes of r29's skew are read sink by sink in `runs/r26_r29_clock_tree.rst`.
+- The ECO's touch-up is on. It repeats the ECO's clock step on the ECO's own wires and routes what it changes in the
+  routing session, and every extraction of that session runs on a saved copy in a session of its own, which keeps the
+  router's patches. The clock step's parasitics and the sign-off's agree within 5.2 ps at every sink in r33, where the
+  step on the routed block before the ECO's reroute was up to 48.5 ps off.
+- The spare groups' clock gates take their enable from a spare flop that resets low, so the 96 spare flops on clk_core
+  clock only in scan shift (design review S7). Clock network power is 16.86 mW in r33 against 17.92 mW in r29.
+- The final stage writes wires in an order that the extraction keeps whole, and stops if its own extraction shows a net
+  in parts. r30 and r31 failed the sign-off's parasitics check on a spare tie net that the extraction cut in two at a
+  four-way Metal2 junction (`runs/r32_r33_release.rst`, section 4).
+- A review of the changed clock-tree and spare sections with the requirements (design review C1 to C6, P1 to P3).
 
-- Spare cells for a metal-only fix (specification, section 8.4): 32 groups of 25 cells, one in each leaf region of
-  the clock H-tree that holds rows and one in the coefficient channel, and two clk_cfg spare flops, 803 cells and
-  13,140 um2 (1.38% of release 1.1's standard cells). The list of spare instances is written to
-  `build/flow/reports/spare_cells.txt` after placement and `spare_cells_final.txt` after the ECO.
-- Decap in the fill ahead of detailed routing (section 8.5): 14,264 `decap_4` and 39,959 `decap_8` cells in r29,
-  1,673 pF between VDD and VSS at the typical corner, with `make decap-report`. DRC reads 0 markers with them.
-- A review of both with the requirements (design review S1 to S7), whose fixes S1 and S2 are in.
-- An antenna net that its diodes leave over the limit is split by a buffer halfway to its driver, and the route stages
-  and the final stage stop on any violation left (`runs/r28_r30_release.rst`). r27 failed on such a net.
-- A metal-only change is routed with every other net held (`make metal-trial`). A trial on r27's block, two spare
-  inverters in series into one net, passed structure, equivalence, the frozen base layers, pins and outline, routing
-  and DRC with no clock trunk touched (`runs/r26_r27_post_route_eco.rst`, trial r27u).
-
-The cost of the spares and decap against release 1.1: power 57.03 against 54.86 mW (clock network 17.92 against
-16.33 mW), standard-cell area 965,751 against 949,657 um2, insertion 2.660 against 2.516 ns, and clk_core skew 0.622
-against 0.457 ns.
+Release 1.2 is commit 331b62e, signed off at festoon_rse with one target missed: clk_core skew was 0.622 ns at the slow
+corner against 0.6 ns in its run r29 (`runs/r28_r30_release.rst`). It added the spare cells and their list, decap in
+the fill, the antenna split and the metal-only change route (`make metal-trial`). Its cost against release 1.1 was
+57.03 against 54.86 mW of power, 965,751 against 949,657 um2 of standard cells, and the skew.
 
 Release 1.1 is commit 6ad5f00, signed off at festoon_rse with every own check passing. Its sign-off run, r26, is
 `make signoff FLOW_CORES=8` from a fresh clone with an empty `build/`, with `make views` beside it, and gives SIGNOFF
@@ -69,7 +69,7 @@ output (specification, section 13).
 Closed:
 
 - Specification, interface, design review (R1 to R18, F1 to F7 for the revised floorplan, S1 to S7 for spares and
-  decap) and integration notes.
+  decap, C1 to C6 and P1 to P3 for the equal-depth tree and the spare clock enable) and integration notes.
 - Reference model and its twelve generated cases; 41 self-checks pass.
 - RTL at full size, `SORT_DEPTH` 8, 40,917 cells at synthesis by the sign-off's count (38,826 by the flow's count
   without buffers); Icarus, Verilator and Yosys all read it.
@@ -78,35 +78,35 @@ Closed:
   and 17 of 20 in control logic caught; the three survivors are proved equivalent at the outputs (`make proofs`).
 - Flow from synthesis to GDS in own stages, each saving a database. The SRAM stack stands 200 um off the west core edge
   with its channels open at both ends and its capture registers fixed at the pins (runs r13 to r16). The clock tree is
-  an H-tree to 32 leaf regions with clock gates cloned per region (run r10). Hold is repaired in w, n and shift at the
-  slow and fast corners (run r12). Control nets (scan_en, resets) are balanced buffer trees. The ECO times the clock
-  tree with its wires and repairs hold again after its last slew repair (runs r20 to r23). Wire capacitance in every
+  an H-tree to 32 leaf regions with clock gates cloned per region (run r10), every sink at the same depth (r32, r33).
+  Hold is repaired in w, n and shift at the slow and fast corners (run r12). Control nets (scan_en, resets) are balanced
+  buffer trees. The ECO times the clock tree with its wires, repairs hold again after its last slew repair (runs r20 to
+  r23), and its touch-up repeats the clock step and the repairs on the ECO's own wires (r33). Wire capacitance in every
   stage is fitted to the sign-off's extraction (`flow/rc.tcl`, `make rc-fit` on run r24). Spares are placed before the
   tree, decap before each detailed route, and antenna violations are repaired by diodes and, where those fail, by a
-  split (runs r27, r29).
-- Sign-off run r29: design, size, structure, equivalence, antenna, crossings, placement, parasitics, electrical,
+  split (runs r27, r29; the split's first use in a whole flow was r32b). The final stage writes wires in an order the
+  extraction keeps whole and stops on a net that its own extraction shows in parts (r32b, r33).
+- Sign-off run r33: lock, design, size, structure, equivalence, antenna, crossings, placement, parasitics, electrical,
   slack (setup and hold in every mode and corner), corners, grid, bench, routing (0 router violations), clocks,
   constrained, exceptions, sdc, coverage, power, LVS, macros, RTL, gate simulation, IR drop, mutants, DRC (3 of 3 items,
-  0 markers) and goals pass. The lock check is not applicable in a clone without the locked file beside it;
-  `signoff lock` in the project's checkout passes.
-- Own checks on r29: floorplan, scan shift of the final netlist (8 chains), four-state reset simulation, mode-switch
-  simulation (16 of 16, slow and fast corners, eight offsets), TopMetal2 (0 shapes) and the mutant proofs pass; the
-  clock check fails on skew alone. Each own check has a `-bad` target that was run once and saw the check fail.
-- Hand-off views (`make views`) on r29, each read back by its consumer: LEF against the GDS pins, Liberty per mode and
+  0 markers) and goals pass.
+- Own checks on r33: floorplan, scan shift of the final netlist (8 chains), four-state reset simulation, clock check,
+  mode-switch simulation, TopMetal2 and the mutant proofs pass. Each own check has a `-bad` target that was run once
+  and saw the check fail. The tree stage's depth check was seen to stop on a tree with single-register nets one level
+  short, and the final stage's split-net check on r30's final block.
+- Hand-off views (`make views`) on r33, each read back by its consumer: LEF against the GDS pins, Liberty per mode and
   corner (one corner a session) equal to flat timing within the check's 2 ps, SPEF per corner with every net annotated,
   a plain SDC per mode and corner, the netlists and the pin order (`doc/integration.rst`, section 6.4).
 
 Open:
 
-- clk_core skew: 0.622 ns in r29 against 0.6. The latest sinks are channelizer registers whose leaf buffers drive long
-  wires (edges of 154 to 194 ps at the slow corner), and the earliest is `u_history_3`'s clock pin, which the ECO held
-  only to the earliest register. r30's fix (split at 150 ps, SRAM clocks to the early-leaf floor) reached 0.616 ns, and
-  r31 with the floor at the first percentile 0.603 ns; neither is in the main branch (`runs/r28_r30_release.rst`).
-- The post-route ECO on the final wires: the ECO stage, which places new cells, still routes the whole block again;
-  the held-wiring route serves metal-only changes so far (Known weaknesses, ECO routing).
-- The spares' clock power (design review S7): 1.6 mW more in the clock network than release 1.1.
-- The parasitics failure of r30 and r31 on `spare_g08_tielo_2_net` (routing and LVS whole, the extracted network in
-  two parts): its cause is not found, and release 1.2's layout does not show it.
+- The ECO's whole-block route stays, and the clock nets are routed again in it. Their wires are final from the touch-up
+  on. An ECO that routes only its changed nets with every other net held did not converge over its new cells (trial
+  r29e, Known weaknesses, ECO routing).
+- A block whose ECO route needs an antenna split stopped in the touch-up's design repair (r32, RSZ-0074); r33 needed
+  no split. The cause is not confirmed.
+- The clk_cfg spare pair stands ahead of clk_cfg's delay chain, so a fix that uses it for function needs hold delay
+  from a nearby group (design review P2).
 
 The known weaknesses below stay listed.
 
@@ -116,27 +116,27 @@ The targets below are the specification's. Measured figures name the run that ma
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| Setup, modes w, n, shift, slow, typical and fast corners | no negative slack | met in every mode and corner; w +0.295 ns slow, +2.347 typical, +2.886 fast; n +1.874 slow; shift +3.341 slow | r29 |
-| Hold, modes w, n, shift | no negative slack | met in every mode and corner; worst +0.015 ns (w and n, fast); w and n +0.102 typical, +0.184 slow; shift +0.045 fast | r29 |
+| Setup, modes w, n, shift, slow, typical and fast corners | no negative slack | met in every mode and corner; w +0.257 ns slow, +2.362 typical, +2.893 fast; n +1.836 slow; shift +3.339 slow | r33 |
+| Hold, modes w, n, shift | no negative slack | met in every mode and corner; worst +0.053 ns (shift, fast); w and n +0.060 fast, +0.133 typical, +0.226 slow | r33 |
 | Slew, capacitance and fanout | Liberty limits | met at every pin in every mode and corner; worst SRAM-input edge 0.504 ns against 0.595 at the slow corner | r29 |
-| Static IR drop, each rail | 3% or less | VDD 0.11% (1.27 mV), VSS 0.12% (1.48 mV) at 57.0 mW, 240 feed points a rail under the assumed TopMetal2 straps (`doc/integration.rst`, section 3.2) | r29 |
-| Signal routing | Metal5 and below | Metal2 to Metal5, 0 router violations by the sign-off's routing check; LVS clean; DRC 0 markers; 0 antenna nets | r29 |
-| clk_core skew, w and n | 0.6 ns or less | **missed**: 0.622 ns slow, 0.281 ns fast (w and n) | r29, `make clock-check` |
-| Insertion delay | 2.7 ns or less, w and n within 0.2 ns | 2.660 ns (w), 2.643 ns (n) slow; 1.157 / 1.151 ns fast; w and n within 0.017 ns in the mean | r29, `make clock-check` |
-| clk_cfg against clk_core | within 0.3 ns | +0.120 ns slow, +0.025 ns fast, in the mean | r29, `make clock-check` |
-| SRAM clock against its capture registers | 0.3 ns or less | -0.154 to +0.039 ns, on ungated nets | r29, `make clock-check` |
-| Clock fanout, clock-pin slew at typical | 8, 150 ps | 8, 135 ps | r29, `make clock-check` |
-| Mux cells' rise against fall | within 50 ps | merge 45 ps (0.150 / 0.195 ns, w) and 44 ps (n), gate 29 ps, test mux 31 ps (slow) | r29, `make clock-check` |
+| Static IR drop, each rail | 3% or less | VDD 0.09% (1.07 mV), VSS 0.11% (1.33 mV) at 55.5 mW, 240 feed points a rail under the assumed TopMetal2 straps (`doc/integration.rst`, section 3.2) | r33 |
+| Signal routing | Metal5 and below | Metal2 to Metal5, 0 router violations by the sign-off's routing check; LVS clean; DRC 0 markers; 0 antenna nets | r33 |
+| clk_core skew, w and n | 0.6 ns or less | 0.382 ns slow, 0.201 ns fast (w and n) | r33, `make clock-check` |
+| Insertion delay | 2.7 ns or less, w and n within 0.2 ns | 2.455 ns (w), 2.452 ns (n) slow; 1.086 / 1.083 ns fast; w and n within 0.004 ns in the mean | r33, `make clock-check` |
+| clk_cfg against clk_core | within 0.3 ns | +0.119 ns slow, +0.019 ns fast, in the mean | r33, `make clock-check` |
+| SRAM clock against its capture registers | 0.3 ns or less | -0.145 to +0.068 ns, on ungated nets | r33, `make clock-check` |
+| Clock fanout, clock-pin slew at typical | 8, 150 ps | 8, 107 ps | r33, `make clock-check` |
+| Mux cells' rise against fall | within 50 ps | merge 43 ps (0.147 / 0.190 ns, w) and 42 ps (n), gate 30 ps, test mux 32 ps (slow) | r33, `make clock-check` |
 | Utilization at the floorplan | 52% | 52.50% on the frozen outline after the RTL change of section 13 | r16, `make check-floorplan` |
 | Die aspect | 1.7:1, long side south | 2,133.60 x 1,254.96 um, 1.700:1 | r16 |
-| Mode switch W to N to W, final netlist | no clk_core phase shorter than clk_w's | no shorter phase at 8 offsets at the slow corner (reference 4.025 ns, duty distortion 0.044 ns) and the fast corner (4.050 ns, 0.019 ns), 16 of 16; table in `runs/excerpts/switch_sim_r29.txt` | r29, `make switch-sim` |
+| Mode switch W to N to W, final netlist | no clk_core phase shorter than clk_w's | no shorter phase at 8 offsets at the slow corner (duty distortion 0.043 ns against 4.069 ns) and the fast corner (0.019 ns), 16 of 16; lines in `runs/excerpts/switch_sim_r33.txt` | r33, `make switch-sim` |
 | Retune latency, rt_ready high | 6 core cycles or less | 4 | `+test=workload` |
 | Sorter rate | 1 map entry per cycle | 1.0 | `+test=workload` |
 | Sustained throughput | 4 cycles per sample in w, 8 in n | 4 (w), 8 (n) | `+test=workload`, `+test=workload_n` |
-| Size | about 33,000 cells | 38,826 at synthesis without buffers (40,917 by the sign-off's count), SORT_DEPTH 8; 54,991 cells placed and routed without fill, 803 spare cells among them | r16, r29 |
+| Size | about 33,000 cells | 38,826 at synthesis without buffers (40,917 by the sign-off's count), SORT_DEPTH 8; 55,050 cells placed and routed without fill, 803 spare cells among them | r16, r33 |
 
 Cell area grew from 807,433 um2 at the floorplan to 949,657 um2 in r26 (+18%; r24 944,866, r18 944,486, r09 942,673
-um2) and to 965,751 um2 in r29 with the spare cells, with the nine macros adding 533,224 um2
+um2), to 965,751 um2 in r29 with the spare cells and to 967,015 um2 in r33, with the nine macros adding 533,224 um2
 (`runs/r13_r16_sram_stack.rst` breaks the growth down by class for r09 and r18, `runs/r28_r30_release.rst` for r29).
 
 ## Test command
@@ -171,7 +171,7 @@ targets with `scripts/check_floorplan.py`, and shifts patterns through every sca
 | `cases`, `check-cases`, `test-model` | regenerate, compare and self-check the model's test cases |
 | `bench`, `mutants`, `function` | function checks through `signoff` (`function` adds coverage) |
 | `synth`, `scan`, `floorplan`, `pins`, `pdn`, `placed` | flow stages up to placement, each saving a database in `build/flow/` |
-| `cts`, `repair`, `grt`, `route`, `eco`, `final`, `gds` | clock tree to GDS (`build/flow/final.odb`, `final.gds`); `ECO_TOUCHUP` in `flow/layout.mk` turns on the touch-up after the ECO's reroute (off, see Known weaknesses) |
+| `cts`, `repair`, `grt`, `route`, `eco`, `final`, `gds` | clock tree to GDS (`build/flow/final.odb`, `final.gds`); `ECO_TOUCHUP` in `flow/layout.mk` turns on the touch-up after the ECO's reroute (on) |
 | `early`, `check-floorplan` | early sign-off and the floorplan check on the placed database |
 | `signoff` | the whole sign-off run (`--record`) with every own check beside it; fails if any of them fails |
 | `own-checks-bad` | each own check on its bad input, which must make it fail |
@@ -186,6 +186,10 @@ targets with `scripts/check_floorplan.py`, and shifts patterns through every sca
 
 Stages are rebuilt when the content of their inputs changes. `build/` may be a link to a cache folder.
 
+Two scripts make the tables of the run records: `scripts/clock_tree_sinks.py` renders two runs' clk_core sinks
+(histogram, the 20 latest and earliest with the cells above them), and `scripts/run_figures.py BUILD` prints a run's
+worst paths, slack by mode and corner, clock network by cell and power by group.
+
 ## Known weaknesses
 
 These were found by the mutant check, by the sign-off and own checks, or by reading the design. Each stays listed until
@@ -196,16 +200,18 @@ a test shows it or the design changes for a reason of its own.
 | SRAM clocks in r18 | eight SRAM clock pins hung behind clock gates; found by sign-off's equivalence and gate simulation, not by the own clock check, which measures arrival only. The tree stage is corrected and stops on such a pin; r19, r20 and r23 pass equivalence and gate simulation |
 | Placement estimate of the clock tree | the tree stage reads insertion 0.25 ns above the routed extraction (2.71 against 2.46 ns in r18), so clk_cfg's delay chain is set with an allowance taken from r18 |
 | Merge cell | the kit's `sg13g2_or2_1` rises and falls 52 to 56 ps apart on a sharp edge; 18 rows of gate output wire slow its input edge and bring it to 40 ps (r25, r26), where five rows left 50.2 ps (r18 to r24). The margin rests on that wire's capacitance |
-| ECO routing | the ECO routes the whole block again after its repairs, and nothing repairs the block on its final wires. The causes of the earlier failures are known (`runs/r26_r27_post_route_eco.rst`): an extraction rewrites the routed wires of its session's database (DRT-1010 at off-grid SRAM pins, the minimum-area markers of r20 and r22), and the antenna repair leaves global routes as wires on unrouted nets (DRT-1231). Six trials of a stage that repairs the routed block in sessions of its own and routes only the changed nets did not end clean: a detailed route in a new session rewrites the H-tree trunks beside changed nets and leaves minimum-area faults and opens on them without reporting them, and hold misses appear on the final wires (-0.083 ns at the fast corner on r27). Holding every other net as a special net cures the first: a metal-only change on r27 routed so passed structure, equivalence, the frozen base layers, pins and outline, routing and DRC with no trunk touched (trial r27u, `make metal-trial`). The ECO stage, which places new cells, does not use that route yet, so the whole-block reroute stays; its last slew repair works on global routes with the fitted wire capacitance and margins of 40% on slew and 35% on capacitance |
-| Antenna split | a pin that the diodes leave over the antenna limit gets a buffer halfway to its driver; it cleared r27's net on a copy of r27's ECO block, and no split was needed in r29 or r30, so the split has not run inside a whole flow |
+| ECO routing | the ECO routes the whole block again after its repairs, clock nets included, and its touch-up repairs and routes what changed on the final wires in the routing session. Six trials of a stage that repairs the routed block in sessions of its own and routes only the changed nets did not end clean (`runs/r26_r27_post_route_eco.rst`). Holding every other net as a special net cures the trunk damage of those trials for a metal-only change (trial r27u), but not for the ECO, which places new cells: on r29 its route of 295 changed nets stopped at 125 to 141 Metal2 shorts and spacing faults, 113 of 131 over new cells under held wires, and the held wiring had lost the router's patches to the ECO's extraction (trial r29e, `runs/r32_r33_release.rst`) |
+| Antenna split | a pin that the diodes leave over the antenna limit gets a buffer halfway to its driver. It cleared `u_channelizer/_00190_` in r32b's ECO route, its first use in a whole flow, but after it the touch-up's design repair stopped on a net it did not touch (RSZ-0074, r32), likely on global routes that the split's plain global route left incomplete. r33 needed no split |
 | Metal-only trial | r27u was not timed (no extraction), and LVS and the kit's stricter antenna deck were not run on it; the trial's spare group g30 stands 21.6 um from an H-tree trunk |
-| Clock balance in the ECO | the splits and the delays of early leaves are decided on the extraction of the block before the ECO's reroute, which moves single sinks by 20 to 30 ps; the final skew (0.622 ns in r29, over the target) is read only by the clock check afterwards |
+| Clock balance in the ECO | the ECO's first clock step reads the routed block before its reroute, which moves sinks by up to 48.5 ps (r33); the touch-up repeats the step on the ECO's own wires, within 5.2 ps of the sign-off's extraction at every sink. Splits and SRAM buffers that the touch-up adds are repaired for hold in mode w only, where the ECO's main repair covers every mode; r33's touch-up added none |
 | Fitted wire capacitance | fitted on r24's layout; on r26 `make rc-fit` gives each layer within 4% of the values in use (Metal5 0.177 against 0.184 fF/um). A later layout needs the same reading |
-| Timing inside the routing session | the touch-up of r20 and r22 read setup 0.6 ns worse than sign-off because it timed on parasitics estimated from the global routes; on r26 that estimate reads +0.076 ns against the extraction's +0.511 ns (`runs/r26_r27_post_route_eco.rst`). No figure is taken from a session that has not extracted |
+| Extraction of crowded junctions | the extraction that sign-off and the flow share orders each wire again from its paths, and cut `spare_g08_tielo_2_net` in two in r30 and r31 where four Metal2 wire ends and a via met on a point through which two paths ran in a row; an 11-line case of two cells splits the same way. The final stage writes such paths in another order with the same shapes and stops if its own extraction still shows a net in parts. A junction in mid-segment could in principle do the same, and that check would stop on it |
+| Leaf cells moved by legalization | the tree stage places each leaf cell at its loads' centroid, and legalization moves 119 of 763 more than 20 um (up to 111 um) where the rows near the loads are full; their part of the 0.382 ns was not separated |
+| Timing inside the routing session | the touch-up of r20 and r22 read setup 0.6 ns worse than sign-off because it timed on parasitics estimated from the global routes. The touch-up now reads an extraction made in a session of its own on a saved copy, and its last figure (+0.257 ns in r33) equals sign-off's |
 | Uneven clearing of the clk_cfg holding registers by rst_cfg_n (review finding R17) | RTL and zero-delay gate simulation clear every bit at once |
 | SRAM contents after a core reset (R16) | specified as undefined and guarded by MEM_LOADED; no simulation reproduces the clock pulse itself |
 | Testbench from a random register state | the runs other than `reset_random` hold their resets from time 0, so a reset net that starts low sees no edge under `+verilator+rand+reset+2` and they fail in the first cycles (`tb/README.rst`) |
 | Mutant proofs | the scheduler proof holds `scan_en` at 0 and the register-port proof holds `test_mode` static; sign-off still lists the three survivors, since it takes no proof |
 | Four-state check | zero-delay, no scan mode; `scan_out` of the netlist is counted, not judged (`scripts/four_state/README.rst`) |
 | Scan shift simulation | zero-delay and two-state; capture and test coverage are not measured |
-| Hand-off views | built and read back on r29, one corner a session; the model arcs are copied from flat timing, so their agreement with it holds by construction (`doc/integration.rst`) |
+| Hand-off views | built and read back on r33, one corner a session; the model arcs are copied from flat timing, so their agreement with it holds by construction (`doc/integration.rst`) |

@@ -42,20 +42,23 @@ module config_bridge (
 
   // configuration side
   logic        toggle_rst_n;
-  logic        core_in_reset;
+  logic        core_ok;
   logic        open;
   logic        req_toggle;
   logic        ack_sync;
+  logic        ack_late;
   logic        ack_seen;
   logic [4:0]  event_sync;
+  logic [4:0]  event_late;
   logic [4:0]  event_seen;
 
   // core side
-  logic        core_half_rst_n;
+  logic        cfg_ok;
   logic        req_sync;
   logic        req_seen;
   logic        active;
   logic        launched;
+  logic        orphan;
   logic [1:0]  hold_count;
   logic        scheduler_select;
   logic        power_select;
@@ -70,23 +73,22 @@ module config_bridge (
   // ----------------------------------------------------------------------------
   // Configuration side
   // ----------------------------------------------------------------------------
-  // The toggles on both sides start from zero whenever either half is reset, so
-  // a core reset also clears the configuration-side toggle flops.
+  // No register of this side that rst_core_n leaves alone samples a flop that
+  // rst_core_n clears. The core reset reaches the handshake through core_ok,
+  // a settled copy of core_ok_cfg_n, which falls at least one clk_cfg edge
+  // before the acknowledge and event toggles that the core reset clears can
+  // show a change (they pass one stage more).
 
-  assign toggle_rst_n = rst_cfg_n & core_ok_cfg_n;
-
-  // Extra stage because core_ok_cfg_n falls asynchronously
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
-    if (!rst_cfg_n) begin
-      core_in_reset <= 1'b1;
-    end else begin
-      core_in_reset <= ~core_ok_cfg_n;
-    end
-  end
+  synchronizer u_sync_core_ok (
+    .clk   (clk_cfg),
+    .rst_n (rst_cfg_n),
+    .d     (core_ok_cfg_n),
+    .q     (core_ok)
+  );
 
   synchronizer u_sync_ack (
     .clk   (clk_cfg),
-    .rst_n (toggle_rst_n),
+    .rst_n (rst_cfg_n),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
@@ -95,24 +97,38 @@ module config_bridge (
     .WIDTH (5)
   ) u_sync_event (
     .clk   (clk_cfg),
-    .rst_n (toggle_rst_n),
+    .rst_n (rst_cfg_n),
     .d     (event_toggle),
     .q     (event_sync)
   );
 
+  // The request toggle is read only by the core half, which the core reset
+  // clears with it
+  assign toggle_rst_n = rst_cfg_n & core_ok_cfg_n;
+
   always_ff @(posedge clk_cfg or negedge toggle_rst_n) begin
     if (!toggle_rst_n) begin
       req_toggle <= 1'b0;
+    end else if (req_start && core_ok) begin
+      req_toggle <= ~req_toggle;
+    end
+  end
+
+  // While the core is in reset the seen copies follow the toggles, so that
+  // neither the cleared toggles nor an acknowledge cut by the reset count
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      ack_late   <= 1'b0;
       ack_seen   <= 1'b0;
+      event_late <= '0;
       event_seen <= '0;
     end else begin
-      if (req_start && !core_in_reset) begin
-        req_toggle <= ~req_toggle;
+      ack_late   <= ack_sync;
+      event_late <= event_sync;
+      event_seen <= event_late;
+      if (!core_ok || (open && ack_late != ack_seen)) begin
+        ack_seen <= ack_late;
       end
-      if (open && !core_in_reset && ack_sync != ack_seen) begin
-        ack_seen <= ack_sync;
-      end
-      event_seen <= event_sync;
     end
   end
 
@@ -126,9 +142,9 @@ module config_bridge (
     end else begin
       req_done  <= 1'b0;
       req_error <= 1'b0;
-      event_set <= event_sync ^ event_seen;
+      event_set <= core_ok ? event_late ^ event_seen : 5'd0;
       if (req_start) begin
-        if (core_in_reset) begin
+        if (!core_ok) begin
           req_done  <= 1'b1;
           req_error <= 1'b1;
         end else begin
@@ -136,12 +152,12 @@ module config_bridge (
         end
       end
       if (open) begin
-        if (core_in_reset) begin
+        if (!core_ok) begin
           open      <= 1'b0;
           req_done  <= 1'b1;
           req_error <= 1'b1;
           req_rdata <= '0;
-        end else if (ack_sync != ack_seen) begin
+        end else if (ack_late != ack_seen) begin
           open      <= 1'b0;
           req_done  <= 1'b1;
           req_rdata <= core_rdata;
@@ -153,19 +169,29 @@ module config_bridge (
   // ----------------------------------------------------------------------------
   // Core side
   // ----------------------------------------------------------------------------
+  // The configuration reset reaches this half only through cfg_ok, at clk_core
+  // edges. Its copy of the access changes at the copy edge alone, and only the
+  // core reset clears it, so every target sees stable inputs. While cfg_ok is
+  // low a copy that has not been launched is dropped, and a launched access
+  // completes as an orphan that sends no acknowledge.
 
-  assign core_half_rst_n = rst_n & rst_cfg_core_n;
+  synchronizer u_sync_cfg_ok (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rst_cfg_core_n),
+    .q     (cfg_ok)
+  );
 
   synchronizer u_sync_request (
     .clk   (clk),
-    .rst_n (core_half_rst_n),
+    .rst_n (rst_n),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
   // A copied access waits three cycles before it reaches a target. A
-  // configuration reset that hit the copy edge has reset this half by then.
-  assign launch   = active & ~launched & (hold_count == 2'd2);
+  // configuration reset that hit the copy edge has lowered cfg_ok by then.
+  assign launch   = active & ~launched & (hold_count == 2'd2) & cfg_ok;
   assign bus_done = (scheduler_bus_valid & scheduler_bus_ready)
                   | (power_bus_valid & power_bus_ready)
                   | (channelizer_bus_valid & channelizer_bus_ready)
@@ -175,11 +201,12 @@ module config_bridge (
                        | ({32{power_select}} & power_bus_rdata)
                        | ({32{channelizer_select}} & channelizer_bus_rdata);
 
-  always_ff @(posedge clk or negedge core_half_rst_n) begin
-    if (!core_half_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_seen              <= 1'b0;
       active                <= 1'b0;
       launched              <= 1'b0;
+      orphan                <= 1'b0;
       hold_count            <= '0;
       bus_write             <= 1'b0;
       bus_addr              <= '0;
@@ -191,10 +218,9 @@ module config_bridge (
       power_bus_valid       <= 1'b0;
       channelizer_bus_valid <= 1'b0;
       ack_toggle            <= 1'b0;
-      core_rdata            <= '0;
     end else begin
       // copy
-      if (!active && req_sync != req_seen) begin
+      if (cfg_ok && !active && req_sync != req_seen) begin
         req_seen           <= req_sync;
         active             <= 1'b1;
         launched           <= 1'b0;
@@ -221,12 +247,36 @@ module config_bridge (
       // complete
       if (bus_done) begin
         active                <= 1'b0;
+        orphan                <= 1'b0;
         scheduler_bus_valid   <= 1'b0;
         power_bus_valid       <= 1'b0;
         channelizer_bus_valid <= 1'b0;
-        ack_toggle            <= ~ack_toggle;
-        core_rdata            <= bus_rdata_any;
+        if (cfg_ok && !orphan) begin
+          ack_toggle <= ~ack_toggle;
+        end
       end
+
+      // configuration reset: the toggles restart from zero on both sides
+      if (!cfg_ok) begin
+        req_seen   <= 1'b0;
+        ack_toggle <= 1'b0;
+        if (active && !launched) begin
+          active <= 1'b0;
+        end
+        if (active && launched && !bus_done) begin
+          orphan <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The configuration side takes the read data on the acknowledge, so only
+  // the configuration reset may clear it
+  always_ff @(posedge clk or negedge rst_cfg_core_n) begin
+    if (!rst_cfg_core_n) begin
+      core_rdata <= '0;
+    end else if (bus_done && cfg_ok && !orphan) begin
+      core_rdata <= bus_rdata_any;
     end
   end
 
@@ -234,8 +284,10 @@ module config_bridge (
   // Event toggles
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge core_half_rst_n) begin
-    if (!core_half_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_toggle <= '0;
+    end else if (!cfg_ok) begin
       event_toggle <= '0;
     end else begin
       event_toggle <= event_toggle ^ core_event;

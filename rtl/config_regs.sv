@@ -130,7 +130,10 @@ module config_regs #(
     local_write   = 1'b0;
     req_start     = 1'b0;
     if (state == ST_EXECUTE) begin
-      if (req_write && !strobe_full) begin
+      if (!(local_id || local_enable || local_status || core_target)) begin
+        respond  = 1'b1;
+        response = RESP_DECERR;
+      end else if (req_write && !strobe_full) begin
         respond  = 1'b1;
         response = RESP_SLVERR;
       end else if (local_id || local_enable || local_status) begin
@@ -143,11 +146,8 @@ module config_regs #(
         end else begin
           response_data = {27'd0, irq_status};
         end
-      end else if (core_target) begin
-        req_start = 1'b1;
       end else begin
-        respond  = 1'b1;
-        response = RESP_DECERR;
+        req_start = 1'b1;
       end
     end else if (state == ST_CORE && req_done) begin
       respond       = 1'b1;

@@ -248,3 +248,46 @@ P3     The requirements want every cell to serve the     low       As S6.       
        function, and 803 spare cells, 98 of them on the
        scan chains, serve none until a fix.
 =====  ================================================  ========  ==============================================  ==========================
+
+Each side of the configuration bridge was changed to take the other side's reset at its own clock edges (Specification,
+sections 6.5 and 7.3, and Interface Specification, section 8). Those sections were given with the requirements to a
+reviewer who had no part in them. The findings are listed below. The edges at which the flag is set, the responses that
+may carry their own result, a false copy from the cleared request (two edges of margin to its drop), a new access after
+a configuration reset in W and N, the restart of the core's toggles before the configuration side leaves reset, orphan
+accesses at busy targets, the read data register, both resets together and the 66 ns length were worked through and
+found sound.
+
+=====  ================================================  ========  ==============================================  ==========================
+ID     Failing case                                      Severity  Fix                                             Covered by
+=====  ================================================  ========  ==============================================  ==========================
+B1     A release inside the recovery window of a         low       The Interface Specification, section 8, gives   documents
+       ``reset_sync``'s first flop adds an edge. The               the fourth or fifth edge and counts the SLVERR
+       flag then clears at the fifth clk_cfg edge after            window to the fifth edge.
+       rst_core_n rises, and core events are lost up to
+       the fifth clk_core edge after a configuration
+       reset, not the fourth.
+B2     clk_cfg stopped through a core reset and          medium    The window is counted in clk_cfg edges after    documents
+       restarted later. Accesses in the first four                 the rise, which covers a stopped clock.
+       cycles after the restart get SLVERR, outside a
+       window counted in time from the rise.
+B3     clk_n stopped high through a core reset in N.     medium    The clock that drives clk_core must run during  documents
+       Its clock gate stays open, clk_core stays high,             either reset (section 7.4).
+       and a core access is never answered.
+B4     The synchronized configuration reset and a        low       On each side the reset takes priority at the    RTL read; no simulation
+       launch, or the flag and an acknowledge change,              same edge, as the RTL does (section 7.3).       models metastability
+       can reach their logic at the same edge when a
+       synchronizer resolves late.
+B5     The request toggle is cleared asynchronously by   low       Named as an exception whose reader the same     documents; reset_sweep
+       the core reset, against the rule of section 7.3.            reset clears. An access closes only on a
+       A side that closed an access on the request                 change of the acknowledge against the
+       equal to the acknowledge would close it early.              configuration side's own copy.
+B6     Interface Specification, section 5.2, counts two  low       Three in both.                                  documents
+       flops for the events, section 6.5 three.
+B7     An event raised just before a core reset is       low       Stated as possibly lost (the order is free).    documents
+       cleared before the configuration side sees it,
+       or is seen after the flag and taken as seen.
+B8     The register port takes accesses to core          low       The port is not behind the core reset, and      resets, reset_sweep
+       resources while the core is in reset, where the             such accesses reach no logic in reset, since
+       requirements say that no port accepts a transfer            they are answered with SLVERR. Stated in the
+       while the logic behind it is in reset.                      Interface Specification, section 8.
+=====  ================================================  ========  ==============================================  ==========================

@@ -116,6 +116,7 @@ The rules that the chip and its software must keep are listed below.
   engine is idle, and software follows the order STOP, stop the DFE, wait for IDLE, write MODE, wait for ACTIVE_MODE,
   start the DFE (Specification, section 4.6).
 - Both clk_w and clk_n must run during a switch, since each source is released and taken over on its own clock.
+- clk_n may stop while W is selected, and must run before MODE selects N.
 - After a core reset clk_w is selected.
 - ``test_mode`` is static. While it is 1, the test muxes pass ``scan_clk`` to both the clk_core and the clk_cfg trees,
   and clk_w and clk_n clock only the mux's own four enable flops and the four flops of their two reset synchronizers,

@@ -133,7 +133,8 @@ time and accepts no new address until the response of the previous access has be
 ``cfg_awready`` and ``cfg_wready`` are equal and rise only while ``cfg_awvalid`` and ``cfg_wvalid`` are both high, so a
 master must not wait for ``cfg_awready`` before raising ``cfg_wvalid``. If a write (AW and W valid) and a read (AR valid)
 are presented in the same cycle, the write goes first and the read follows, so a read of the same register returns the
-written value.
+written value. A write presented no later than a read goes first, also while both wait for a previous access, and a read
+presented in an earlier cycle may go first (the order is free).
 
 The responses are listed below.
 
@@ -156,7 +157,7 @@ previous one.
 -------------
 
 ``cfg_irq`` is the registered OR of IRQ_STATUS AND IRQ_ENABLE and stays high while any enabled bit is set. Core events
-cross to clk_cfg as toggles through two-flop synchronizers. The events are listed below.
+cross to clk_cfg as toggles through three flops (Specification, section 6.5). The events are listed below.
 
 =====  ===============  =========================================================================
 Bit    Event            Raised when
@@ -212,11 +213,11 @@ STATUS         [4]     MEM_LOADED       RO        copy of CTRL.MEM_LOADED
 STATUS         [8]     START_ERROR      W1C       a START was refused
 =============  ======  ===============  ========  ===============================================================
 
-START and STOP read 0. A CTRL write sets CONTINUOUS and MEM_LOADED from its data, and a START in the same write is judged
-with the new MEM_LOADED. A START is therefore written together with the MEM_LOADED and CONTINUOUS values to keep (for
-example 0x9 for a single pass). A MODE write is stored at once and reads back the new value. SCAN_CFG is used from the next
-dwell that begins. SORT_CYCLES counts the cycles from the sorter's first map read to its last, inclusive, and reads 512 when
-the sorter keeps its rate.
+START and STOP read 0. A CTRL write sets CONTINUOUS and MEM_LOADED from its data, and a START in the same write is
+judged with the new MEM_LOADED. A START is therefore written together with the MEM_LOADED and CONTINUOUS values to keep
+(for example 0x9 for a single pass). A MODE write is stored at once and reads back the new value. SETTLE_FRAMES is used
+from the next dwell that begins, LIST_LAST from the next accepted START. SORT_CYCLES counts the cycles from the sorter's
+first map read to its last, inclusive, and reads 512 when the sorter keeps its rate.
 
 7 Memory Windows
 ================
@@ -275,21 +276,27 @@ again. A list cut by the reset has no ``cand_tlast``, and the DSP discards it. T
 first sample accepted after the release. The DFE must not present a sample before the fourth clk_w rising edge after
 ``rst_core_n`` rises. An earlier sample may be accepted or ignored (the order is free).
 
-The configuration side sees the core reset through a flag that asserts at once and
-is released by a two-flop clk_cfg synchronizer. An access to a core resource that is open while the flag is set gets SLVERR
-with read data 0 and writes nothing. An access that starts within 4 clk_cfg cycles after ``rst_core_n`` rises gets SLVERR
-or is served (the order is free), and later accesses are served. ID, IRQ_ENABLE and IRQ_STATUS keep their values, and the
-reset itself raises no event.
+The register port is not behind the core reset. It keeps taking accesses, and those to core resources reach no logic in
+reset, because the configuration side answers them with SLVERR while it sees the core in reset. It sees the core reset
+through a flag that is set at the second or third clk_cfg edge after ``rst_core_n`` falls and cleared at the fourth or
+fifth clk_cfg edge after it rises. An access to a core resource that is open while the flag is set gets SLVERR with read
+data 0 and writes nothing. A response registered at one of the first four clk_cfg edges after ``rst_core_n`` falls may
+instead carry the access's own result, if the core completed the access before the reset (the order is free). An access
+that starts before the fifth clk_cfg edge after ``rst_core_n`` rises gets SLVERR or is served (the order is free), and
+later accesses are served. ID, IRQ_ENABLE and IRQ_STATUS keep their values, and the reset itself raises no event. Events
+that the core raises in the last two clk_cfg cycles before ``rst_core_n`` falls may be lost (the order is free).
 
 A configuration reset alone clears IRQ_ENABLE and IRQ_STATUS, and the core keeps scanning with its registers unchanged.
-``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` stay 0 during the reset and
-for the two clk_cfg cycles of its synchronizer. An access presented in the first cycle after the release waits until the
-ready rises and is then served. Events that occur during that time are lost and are not reported afterwards. An access open
-at the reset gets no response. If it was a write to a core resource, the addressed word or register is left either old or
-new, never mixed, and no other word changes (Specification, section 7.3).
+``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` stay 0 during the reset
+and for the two or three clk_cfg cycles of its synchronizer. An access presented in the first cycle after the release
+waits until the ready rises and is then served. Core events from the reset up to the fifth clk_core edge after its
+release are lost and are not reported afterwards. An access open at the reset gets no response. If it was a write to a
+core resource, the addressed word or register is left either old or new, never mixed, and no other word changes
+(Specification, section 7.3).
 
-Both resets together act as each alone. Each reset must last at least 66 ns, and clk_w and clk_cfg must run for at least 4
-cycles after the release before the first sample or access (Specification, section 7.4).
+Both resets together act as each alone. Each reset must last at least 66 ns, and the clock that drives clk_core must run
+during either reset. A register access may be presented from the first clk_cfg cycle after either release
+(Specification, section 7.4).
 
 9 Concurrent Requests
 =====================
@@ -313,20 +320,27 @@ LIST write while a scan runs                           an entry already prefetch
 COEF or LIST read while a scan runs                    served in a free cycle of the macro
 GAIN write while frames are in flight                  takes effect from the next bin (the order is free within a
                                                        frame)
-SCAN_CFG write while BUSY                              used from the next dwell that begins, the entry prefetched for
-                                                       that dwell may follow the old LIST_LAST (the order is free)
+SCAN_CFG write while BUSY                              SETTLE_FRAMES used from the next dwell that begins, LIST_LAST
+                                                       from the next accepted START
 CONTINUOUS written while BUSY                          read when the last dwell of the last group ends
-START while BUSY                                       refused, START_ERROR set, nothing else changes
+START while BUSY                                       refused, START_ERROR set, the scan is not affected, CONTINUOUS
+                                                       and MEM_LOADED are taken from the write
 START while MEM_LOADED is 0                            refused, START_ERROR set
 START while SWITCH_PENDING is 1                        refused, START_ERROR set
-START and STOP in one write                            STOP is performed, START is ignored
+START and STOP in one write                            STOP is performed, START is ignored, START_ERROR is not set
 START while not BUSY but not IDLE                      accepted, lists of earlier bands follow with their own
-                                                       sequence numbers, a band finding its map busy is dropped
+                                                       sequence numbers, a band finding its map busy is dropped. If
+                                                       a retune still waits on ``rt_valid``, band 0 begins one cycle
+                                                       after it is accepted, and a STOP before then leaves the scan
+                                                       without a retune (Specification, section 4.2)
 STOP while a retune waits on ``rt_valid``              the retune stays until accepted, then nothing more is issued
 STOP while not BUSY                                    a band still FILLING after a single pass is discarded,
                                                        otherwise no effect
 MODE write while not IDLE                              stored at once, SWITCH_PENDING set, the switch waits for IDLE
-                                                       (a continuous scan reaches IDLE only after STOP)
+                                                       (a continuous scan reaches IDLE only after STOP). The switch
+                                                       follows IDLE at once, so the DFE must be stopped before IDLE
+                                                       is reached, and after a single pass MODE is written only once
+                                                       IDLE
 MODE write back to ACTIVE_MODE before the switch       no switch, SWITCH_PENDING clears
 Core resource access during a clock switch             served after clk_core runs again
 Samples during a clock switch                          not allowed, the DFE must be stopped

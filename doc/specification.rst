@@ -61,7 +61,7 @@ Module                Function                                                  
 ``candidate_out``     List buffer, 64-bit AXI4-Stream                             N x 41 bits             1,500         984
 ``scheduler``         Channel list, dwell counting, retunes, frame tags           256x48 SRAM             800           1,756
 ``config_regs``       AXI4-Lite slave, ID and interrupt registers (clk_cfg)       165 flops               1,200         560
-``config_bridge``     Handshake between clk_cfg and clk_core, event crossings     156 flops               400           700
+``config_bridge``     Handshake between clk_cfg and clk_core, event crossings     166 flops               400           700
 Clocking, wrappers    Clock muxes, synchronizers, clock gate and SRAM wrappers                            200           61
 Total                                                                                                     36,000        37,834
 ====================  ==========================================================  ======================  ============  ==========
@@ -88,7 +88,9 @@ Pins to ``s_valid`` (``dfe_input``)    1 cycle, the pin register
 ``sorter``                             512 cycles for the map at one entry per cycle, list ready 7 cycles after
                                        the last read
 ``candidate_out``                      1 cycle from the list copy to the first ``cand_tvalid``
-Dwell's last sample to ``rt_valid``    4 cycles (input register, dwell compare, issue, output register), limit 6
+Dwell's last sample to retune          4 cycles, limit 6. The input register takes the sample at edge E, the dwell
+                                       compare and the issue follow at E + 1 and E + 2, ``rt_valid`` is set at E + 3,
+                                       and with ``rt_ready`` high the retune is accepted at E + 4
 =====================================  ============================================================================
 
 Every datapath register that loads once per sample slot sits behind a ``clock_gate`` instance whose test enable is
@@ -235,8 +237,9 @@ The twiddle table and the complex multiply are
     cmul((xr, xi), (wr, wi)) = (sat16((xr wr - xi wi) >> 15), sat16((xr wi + xi wr) >> 15))
 
 The output is v[m] for m = 0..63 in that order, and v[m] is bin k = bitrev6(m) of the frame. Bins leave in this bit-reversed
-order, each with its index k. Each of the six butterfly stages halves its result, so a bin is the DFT of the frame divided
-by 64 and cannot overflow 16 bits.
+order, each with its index k. Each of the six butterfly stages halves its result, which keeps every addition in range. A bin
+equals the DFT of the frame divided by 64 within the stages' rounding, unless ``cmul`` saturates, which a frame near full
+scale can cause.
 
 3.4 Power
 ---------
@@ -299,25 +302,28 @@ The map sum keeps 256 LSB of headroom at the longest dwell and full scale, so it
 4.1 Channel list and bands
 --------------------------
 
-The channel list holds up to 256 entries (format in the Interface Specification, section 7). The list length is
-L = LIST_LAST + 1 (1 to 256) and the number of groups is G = ceil(L / 8). Band (group) g uses entry (8g + d) mod L for its
-dwell d = 0..7. For example, with L = 12 band 1 uses entries 8 to 11 and then 0 to 3, and with L = 1 every dwell uses
-entry 0. A scan walks groups 0 to G - 1 and then ends (single pass) or wraps to group 0 (CTRL.CONTINUOUS = 1). CONTINUOUS
-is read when the last dwell of group G - 1 ends.
+The channel list holds up to 256 entries (format in the Interface Specification, section 7). The list length is L =
+LIST_LAST + 1 (1 to 256), read when START is accepted, and the number of groups is G = ceil(L / 8). Band (group) g uses
+entry (8g + d) mod L for its dwell d = 0..7. For example, with L = 12 band 1 uses entries 8 to 11 and then 0 to 3, and
+with L = 1 every dwell uses entry 0. A scan walks groups 0 to G - 1 and then ends (single pass) or wraps to group 0
+(CTRL.CONTINUOUS = 1). CONTINUOUS is read when the last dwell of group G - 1 ends.
 
 4.2 START and retunes
 ---------------------
 
-START is accepted only when MEM_LOADED is 1, BUSY is 0 and no mode switch is pending. Otherwise STATUS.START_ERROR is set
-and nothing else happens. An accepted START sets BUSY, clears DROPPED, SHORT and BAND_COUNT, sets the band sequence number
-to 0 and begins dwell 0 of group 0. Its retune is issued at once, and ``rt_valid`` rises within 6 cycles of the START write
-reaching the core.
+START is accepted only when MEM_LOADED is 1, BUSY is 0 and no mode switch is pending. Otherwise STATUS.START_ERROR is
+set and the scan is not affected, while CONTINUOUS and MEM_LOADED are still taken from the write (Interface
+Specification, section 6). An accepted START sets BUSY, clears DROPPED, SHORT and BAND_COUNT, sets the band sequence
+number to 0 and begins dwell 0 of group 0. Its retune is issued at once, and ``rt_valid`` rises within 6 cycles of the
+START write reaching the core. If a retune of a stopped scan still waits on ``rt_valid`` with ``rt_data`` held, the
+START is accepted and band 0 begins one cycle after that retune is accepted: BAND_COUNT becomes 1, the map is claimed
+and the START's retune is issued then. A STOP before then leaves the new scan without a retune.
 
 A dwell begins when its retune is issued. Every later retune is issued when the previous dwell's last sample arrives.
-``rt_valid`` then rises at most 6 clk_core cycles after the rising edge at which that sample was presented, and the design
-does it in 4. The next entry is prefetched at the previous retune. A retune is never held back, neither by back-pressure on
-the candidate stream nor by a dropped band. The retune is accepted at the rising edge at which ``rt_valid`` and
-``rt_ready`` are both high (Interface Specification, section 3).
+``rt_valid`` is set at the third rising edge after the edge at which that sample was presented, and with ``rt_ready``
+high the retune is accepted at the fourth, against a limit of 6. The next entry is prefetched at the previous retune. A
+retune is never held back, neither by back-pressure on the candidate stream nor by a dropped band. The retune is
+accepted at the rising edge at which ``rt_valid`` and ``rt_ready`` are both high (Interface Specification, section 3).
 
 4.3 Frame validity and dwell end
 --------------------------------
@@ -392,11 +398,12 @@ waits on ``rt_valid``. ``candidate_out`` may still hold a list.
 4.6 STOP, single pass and mode changes
 --------------------------------------
 
-CTRL.STOP ends the scan at once and clears BUSY. A retune already on ``rt_valid`` stays until accepted, and nothing more is
-issued. The band whose map is FILLING is discarded, its map returns to FREE and its frames in flight are ignored, because
-STOP flips the epoch. Bands already handed to the sorter complete normally. STOP needs no further samples to reach IDLE,
-only the acceptance of a retune still on ``rt_valid``. A STOP while not BUSY still discards a band whose map is FILLING,
-and otherwise has no effect.
+CTRL.STOP ends the scan at once and clears BUSY. A retune already on ``rt_valid`` stays until accepted, and nothing more
+is issued. The band whose map is FILLING is discarded, its map returns to FREE and its frames in flight are ignored,
+because STOP flips the epoch. Bands already handed to the sorter complete normally. STOP needs no further samples to
+reach IDLE, only the acceptance of a retune still on ``rt_valid`` and, where the sorter holds a list, the DSP's draining
+of the list waiting in ``candidate_out`` (section 4.5). A STOP while not BUSY still discards a band whose map is
+FILLING, and otherwise has no effect.
 
 A single pass ends after the last dwell of the last group. BUSY then clears and no more retunes are issued. The last band
 completes only when its last frame leaves the FFT, which needs the next 64 samples and the pipeline, so the DFE must keep
@@ -475,8 +482,9 @@ The clock structure is shown below. Both trees start at north-edge pins.
     clk_n  --+
     clk_cfg  ---------------------> test mux (scan_clk) -> clk_cfg root  -> configuration flops
 
-``clock_mux`` holds the glitch-free mux and both test muxes (``sg13g2_mux2_2``), which select ``scan_clk`` while
-``test_mode`` is 1. The test mux follows the glitch-free mux, so scan data can never gate clk_core.
+``clock_mux`` holds the glitch-free mux and both test muxes, which select ``scan_clk`` while ``test_mode`` is 1. The
+RTL instantiates ``sg13g2_mux2_2`` for them, and the clock-tree stage swaps both to ``sg13g2_mux2_1``, the cell of the
+final netlist (section 6.4). The test mux follows the glitch-free mux, so scan data can never gate clk_core.
 
 6.2 Modes
 ---------
@@ -495,12 +503,12 @@ shift      1              1            any              scan_clk on every scan f
 ---------------------------------
 
 Each source has a two-flop enable synchronizer on its own clock (rising-edge flops, reset asynchronously by rst_core_n
-through ``reset_sync`` on clk_w and on clk_n). The synchronizer output drives the GATE of an ``sg13g2_lgcp_1`` integrated
-clock gate on that source. Its latch is transparent while the clock is low, so the enable changes only in the low phase.
-Each source's enable is its select term AND NOT the other source's synchronized enable, and the two gated clocks are ORed
-by one ``sg13g2_or2`` cell. After reset clk_w is selected with en_w = 1 and en_n = 0. The kit cells of the mux are
-instantiated directly and are matched, so their rise and fall delays differ by less than 50 ps. The four enable flops are
-the only non-scan flops of the block.
+through ``reset_sync`` on clk_w and on clk_n). The synchronizer output drives the GATE of an ``sg13g2_lgcp_1``
+integrated clock gate on that source. Its latch is transparent while the clock is low, so the enable changes only in the
+low phase. Each source's enable is its select term AND NOT the other source's synchronized enable, and the two gated
+clocks are ORed by one ``sg13g2_or2`` cell. After reset clk_w is selected with en_w = 1 and en_n = 0. The kit cells of
+the mux are instantiated directly and are matched, so their rise and fall delays differ by less than 50 ps. The four
+enable flops and the four flops of the clk_w and clk_n reset synchronizers are the only flops on no scan chain.
 
 The select is the core register ``mode_select``. A MODE write stores the request at once, and ``mode_select`` takes the
 request only while the engine is IDLE (section 4.5). STATUS.SWITCH_PENDING shows that the request differs from
@@ -574,11 +582,13 @@ put its rise and fall delays 38 ps apart against the 50 ps allowed (40 ps measur
 6.5 Clock domain crossings
 --------------------------
 
-clk_cfg and clk_core exchange only handshakes. A request and an acknowledge toggle each cross through a two-flop
-synchronizer, and address and data are held stable while the request is open. Core events cross to clk_cfg as toggles
-through two-flop synchronizers. In w these paths are timed as synchronous paths. In n each crossing carries
-``set_max_delay -ignore_clock_latency`` of one destination period, to bound the held data against the synchronizer delay,
-and ``set_false_path -hold``, because the two clocks have no fixed phase.
+clk_cfg and clk_core exchange only handshakes. A request toggle crosses to clk_core through a two-flop synchronizer, and
+address and data are held stable while the request is open. The acknowledge toggle and the core events, also toggles,
+cross to clk_cfg through three flops, one more than the flag of the core reset on that side (section 7.3). Each side
+sees the other side's reset through a ``reset_sync`` and a two-flop synchronizer after it. In w these paths are timed as
+synchronous paths. In n each crossing carries ``set_max_delay -ignore_clock_latency`` of one destination period, to
+bound the held data against the synchronizer delay, and ``set_false_path -hold``, because the two clocks have no fixed
+phase.
 
 7 Resets
 ========
@@ -594,10 +604,11 @@ section 8.
 ==============  ==============================================================================================
 Reset           Clears
 ==============  ==============================================================================================
-``rst_core_n``  every clk_core flop, the four enable flops of the glitch-free mux (through ``reset_sync`` on
-                clk_w and clk_n), the core half of the configuration bridge, and the clk_cfg flag
-                ``core_in_reset`` (through a clk_cfg ``reset_sync``)
-``rst_cfg_n``   every clk_cfg flop and, through a clk_core ``reset_sync``, the core half of the configuration bridge
+``rst_core_n``  every clk_core flop but the bridge's read data register, the four enable flops of the glitch-free
+                mux (through ``reset_sync`` on clk_w and clk_n) and the bridge's request toggle (through a clk_cfg
+                ``reset_sync``), and sets the clk_cfg flag of section 7.3
+``rst_cfg_n``   every clk_cfg flop and, through a clk_core ``reset_sync``, the bridge's read data register, and
+                makes the core half of the bridge drop its access (section 7.3)
 ==============  ==============================================================================================
 
 7.2 Core reset and the memories
@@ -609,27 +620,42 @@ macro's setup and hold window. Static timing does not check this, and the RTL me
 reset therefore clears CTRL.MEM_LOADED, and START is refused until software has reloaded the coefficients and the channel
 list and set MEM_LOADED again. The gain table is made of flops and resets to 0x4000 in every entry.
 
-7.3 Configuration reset during a write
+7.3 Resets at the configuration bridge
 --------------------------------------
 
-The core half of the bridge copies the address, data and direction of a request into clk_core registers when it sees the
-request, and drives the SRAMs, the gain table and the registers only from that copy. A copied write is performed no earlier
-than 3 clk_core cycles after the copy, and only if rst_cfg_n has not asserted since the copy. The core half is also reset
-asynchronously by rst_cfg_n, which discards the copy. A configuration reset whose source registers clear unevenly at the
-copy edge is seen through the synchronizer within those 3 cycles, so a partly cleared address or data word is never
-written.
+Neither reset changes a register asynchronously that a register of the other reset samples, because the flops that a reset
+clears do not clear at one instant. Each side of the bridge takes the other side's reset at its own clock edges.
+
+The core half of the bridge copies the address, data and direction of a request into clk_core registers at one clk_core
+edge, and drives the SRAMs, the gain table and the core registers only from that copy. Only the core reset clears the
+copy, and it resets every target with it. The core half sees the configuration reset through a two-flop synchronizer. It
+then drops a copy that has not been launched and restarts its toggles from 0, and a launched access completes with stable
+inputs and sends no acknowledge. A copy is launched 3 clk_core cycles after the copy edge, and the synchronized reset takes
+priority over a launch at the same edge, so a copy taken while the configuration reset clears the request is always
+dropped. The read data register is cleared by the configuration reset only.
+
+The configuration side sees the core reset through a flag, a two-flop synchronizer after the clk_cfg ``reset_sync`` of
+``rst_core_n``. The acknowledge and event toggles, which the core reset clears, pass three flops, so they cannot show a
+change before the flag is set. An access closes only on a change of the acknowledge against the configuration side's own
+copy, and the flag takes priority over such a change at the same edge. While the flag is set, an open access ends in
+SLVERR with read data 0, the toggles are taken as seen, and no event is raised. The request toggle and the read data
+register are the registers that the other side's reset clears asynchronously, each through a ``reset_sync`` on its own
+clock, and each is read only by registers that the same reset clears.
 
 7.4 Minimum length
 ------------------
 
 Each reset must stay low for at least 66 ns, which is four clk_cfg periods (65.1 ns) rounded up and about eight clk_w
 cycles. Every flop resets asynchronously, so the length is set by the work that must finish under reset while the clocks
-run. The gates of the glitch-free mux must each pass a low phase of their own source (at most one clk_n period, 9.8 ns) to
-settle on clk_w. The logic on each side of the bridge must see the other side's reset on at least two edges of its own clock
-to close an open handshake with SLVERR or a discard. A reset that starts just after a clk_cfg edge contains two further
-edges only after nearly three periods (48.8 ns), and the fourth period covers the reset tree and the recovery time. The
-clocks may run or be stopped during a reset, and clk_w and clk_cfg must run for at least 4 cycles after the release
-before the first sample or register access.
+run. The gates of the glitch-free mux must each pass a low phase of their own source (at most one clk_n period, 9.8 ns)
+to settle on clk_w. The logic on each side of the bridge must see the other side's reset on at least two edges of its
+own clock to close an open handshake with SLVERR or a discard. A reset that starts just after a clk_cfg edge contains
+two further edges only after nearly three periods (48.8 ns), and the fourth period covers the reset tree and the
+recovery time. The clock that drives clk_core must run during either reset. The core half of the bridge takes a
+configuration reset at clk_core edges, and in N a core reset hands clk_core back to clk_w only after a low phase of
+clk_n. Otherwise the clocks may run or be stopped during a reset. clk_w must run for at least 4 cycles after the release
+of the core reset before the first sample, and a register access may be presented from the first clk_cfg cycle after
+either release.
 
 8 Floorplan
 ===========
@@ -866,12 +892,13 @@ simpler rule, and ``insert_decap`` would find no free sites after it.
 ======
 
 The block has full scan in eight chains of about equal length (about 935 flops each, the spare flops of section 8.4
-included), stitched by placement. Every flop is on a chain except the four enable flops of the glitch-free mux. They stay on clk_w and clk_n and are timed in shift with
-both clocks defined, so that no shift pattern can close both gates and stop clk_core. The clock gates are ``sg13g2_slgcp_1``
-with their test enable (``SCE``) on ``scan_en``. Where a chain passes from the clk_cfg tree to the clk_core tree it has a
-lockup latch, because in shift both trees carry scan_clk with different insertion delays. No chain ends on the first stage
-of a synchronizer. ``scan_out`` is tied to 0 in the RTL and driven by the chains after scan insertion. One load of the
-longest chain takes about 38 us at 25 MHz.
+included), stitched by placement. Every flop is on a chain except the eight on clk_w and clk_n, the four enable flops of
+the glitch-free mux and the four of their reset synchronizers. They are timed in shift with both clocks defined, so that
+no shift pattern can close both gates and stop clk_core. The clock gates are ``sg13g2_slgcp_1`` with their test enable
+(``SCE``) on ``scan_en``. Where a chain passes from the clk_cfg tree to the clk_core tree it has a lockup latch, because
+in shift both trees carry scan_clk with different insertion delays. No chain ends on the first stage of a synchronizer.
+``scan_out`` is tied to 0 in the RTL and driven by the chains after scan insertion. One load of the longest chain takes
+about 38 us at 25 MHz.
 
 10 Port Timing Budgets
 ======================
@@ -999,8 +1026,8 @@ Sorter rate                                 one map entry per cycle             
 Sustained throughput                        4 cycles per sample in w, 8 in n            testbench, ``w_cycles_per_sample``,
                                                                                         ``n_cycles_per_sample``
 Control outputs after reset                 never unknown                               four-state simulation
-Scan                                        8 chains, all flops but the mux enables     scan shift simulation, floorplan
-                                                                                        check
+Scan                                        8 chains, all flops but the eight on clk_w  scan shift simulation, floorplan
+                                            and clk_n                                   check
 Outline and utilization                     1.7:1, long side south, 52%                 floorplan check
 Macros, halos, pin sides, routing layers    section 8                                   floorplan check
 Signal routing                              Metal5 and below                            signoff
@@ -1023,4 +1050,13 @@ Unit                   Change                                                  R
                                                                                (run r13: 1,150 um, setup -0.59 ns placed).
                                                                                After the split the placed slack is +0.47 ns
                                                                                (run r15).
+``config_bridge``      Each side takes the other side's reset at its own       A configuration reset during a channel-list
+                       clock edges (section 7.3). 10 more flops.               write left word 0 of the entry at 0, and
+                                                                               flops of one reset that clear unevenly
+                                                                               could give a target a half-cleared access,
+                                                                               raise an event that did not happen or
+                                                                               answer OKAY with partly cleared read data.
+``config_regs``        The address is checked before the strobes.              A partial-strobe write to an unmapped
+                                                                               address answered SLVERR, not DECERR
+                                                                               (Interface Specification, section 5.1).
 =====================  ======================================================  ============================================

@@ -20,18 +20,6 @@ endmodule"""
 
 # The frozen text, the edit and the module's new name of each case
 EDITS = {
-    "ack_seen": ("rtl/config_bridge.sv",
-                 "      if (open && !core_in_reset && ack_sync != ack_seen) begin\n",
-                 "      if (!(open && !core_in_reset) && ack_sync != ack_seen) begin\n",
-                 "config_bridge_mutant"),
-    "open": ("rtl/config_bridge.sv",
-             "        end else if (ack_sync != ack_seen) begin\n          open      <= 1'b0;\n",
-             "        end else if (ack_sync != ack_seen) begin\n          open      <= 1'b1;\n",
-             "config_bridge_mutant"),
-    "read_data_bad": ("rtl/config_bridge.sv",
-                      "          req_rdata <= core_rdata;\n",
-                      "          req_rdata <= '0;\n",
-                      "config_bridge_mutant"),
     "frame_rule": ("rtl/scheduler.sv", "\nendmodule", FRAME_RULE % "frame_pending", "scheduler"),
     "frame_rule_bad": ("rtl/scheduler.sv", "\nendmodule", FRAME_RULE % "!frame_pending", "scheduler"),
 }

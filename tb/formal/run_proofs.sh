@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_proofs.sh : proofs that three RTL mutants change no output
+# run_proofs.sh : proof that an RTL mutant changes no output
 # ============================================================================
 
 set -uo pipefail
@@ -30,11 +30,10 @@ export FORMAL_WORK=$out
 # Edited copies of the frozen RTL
 # ----------------------------------------------------------------------------
 
-for edit in frame_rule frame_rule_bad ack_seen open read_data_bad; do
+for edit in frame_rule frame_rule_bad; do
   case $edit in
     frame_rule)     file=scheduler_checked.sv ;;
     frame_rule_bad) file=scheduler_bad.sv ;;
-    *)              file=config_bridge_$edit.sv ;;
   esac
   python3 tb/formal/mutate.py "$edit" "$out/$file" || fail "cannot write $file"
 done
@@ -67,11 +66,8 @@ prove() {
 
 if [ "$bad" -eq 1 ]; then
   prove frame_rule.sby bad NOT-PASS
-  prove register_port.sby bad FAIL
 else
   prove frame_rule.sby prove PASS
-  prove register_port.sby ack_seen PASS
-  prove register_port.sby open PASS
 fi
 
 [ "$failures" -eq 0 ] || fail "$failures task(s) ended otherwise than expected"

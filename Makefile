@@ -71,19 +71,20 @@ include scripts/scan_shift/scan_shift.mk
 include scripts/clock_check.mk
 include scripts/switch_sim/switch_sim.mk
 include scripts/power_groups.mk
+include scripts/reset_skew/reset_skew.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and full sign-off
 # ----------------------------------------------------------------------------
 
-ci: check-cases test-model function placed early check-floorplan
+ci: check-cases test-model function reset-skew placed early check-floorplan
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(PLACED_ODB)
 
 # Sign-off: the signoff command on the final layout, and every own check
 # beside it (they read the layout, not the sign-off's results). Each own
 # check runs even when an earlier one fails, and the target fails at the end
 # if the sign-off or any own check did.
-OWN_CHECKS     = check-floorplan scan-shift four-state clock-check switch-sim check-tm2 proofs
+OWN_CHECKS     = check-floorplan scan-shift four-state clock-check switch-sim check-tm2 proofs reset-skew
 OWN_CHECKS_BAD = $(addsuffix -bad,$(filter-out check-floorplan,$(OWN_CHECKS)))
 
 signoff: gds

@@ -81,8 +81,10 @@ R16    rst_core_n falls 1 ns after a read edge. The mux  medium    A core reset 
        which can damage coefficients or list entries.              are reloaded (Specification, section 7.2).
        RTL models and static timing do not show it.
 R17    rst_cfg_n falls at the edge at which the core     medium    A copied write waits 3 clk_core cycles and is   resets (old or new
-       copies a coefficient write. The source registers            discarded if rst_cfg_n asserted after the copy  word), uneven
-       clear unevenly, the copy holds a wrong row or               (Specification, section 7.3).                   clearing pending
+       copies a coefficient write. The source registers            dropped if the synchronized configuration       word), reset_writes,
+       clear unevenly, the copy holds a wrong row or               reset comes first. A launched write completes   reset skew check
+                                                                   with stable inputs (Specification, section
+                                                                   7.3).
        partly cleared data, and the write completes in
        a free cycle before the synchronized reset
        arrives.

@@ -970,6 +970,9 @@ reset_random       a 66 ns reset of both domains from a random state, then four 
                    each ended by a 66 ns reset of one domain, reset values checked and an access in the first cycle
 reset_sweep        both resets, the core reset and the configuration reset at 66 ns in each cycle of a transfer
                    between clocks, in W and N, with an access in the first cycle after each
+reset_writes       a 66 ns configuration reset in steps of a third or half of a cycle over writes to the channel
+                   list, coefficients, gain table and core registers, each word read back old or new, its neighbours
+                   unchanged
 =================  ===========================================================================================
 
 Each run prints the figures it measures as ``FIGURE name value`` lines (``w_cycles_per_sample``,

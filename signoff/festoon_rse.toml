@@ -138,12 +138,13 @@ reason = "held while the bridge request is open and taken on the synchronized to
 # Reset runs beyond the twelve of design.json
 # ----------------------------------------------------------------------------
 
-# The same testbench: resets from random start states, and resets swept over
-# register transfers with clk_core on clk_n
+# The same testbench: resets from random start states, resets swept over
+# register transfers with clk_core on clk_n, and configuration resets swept
+# over writes to core resources
 [[extra_bench]]
 top      = "festoon_rse_tb"
 files    = ["tb/festoon_rse_tb.sv"]
-plusargs = ["+test=reset_random", "+test=reset_sweep"]
+plusargs = ["+test=reset_random", "+test=reset_sweep", "+test=reset_writes"]
 
 # ----------------------------------------------------------------------------
 # Power

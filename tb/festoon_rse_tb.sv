@@ -768,6 +768,7 @@ module festoon_rse_tb;
 
   int writes_open = 0;
   int reads_open = 0;
+  int write_handshakes = 0;
 
   always @(posedge port_clk) begin
     if (!rst_cfg_n || !reset_applied) begin
@@ -782,8 +783,10 @@ module festoon_rse_tb;
         else fail("cfg_bvalid with no write outstanding");
       data_owed: assert (!cfg_rvalid || reads_open > 0)
         else fail("cfg_rvalid with no read outstanding");
-      if (cfg_awvalid && cfg_awready)
+      if (cfg_awvalid && cfg_awready) begin
         writes_open++;
+        write_handshakes++;
+      end
       if (cfg_arvalid && cfg_arready)
         reads_open++;
       if (cfg_bvalid && cfg_bready)
@@ -1535,6 +1538,8 @@ module festoon_rse_tb;
     logic [1:0]  read_response;
     bit          aborted;
     logic [11:0] unmapped [0:7];
+    int          wrong;
+    string       first_wrong;
 
     fresh_start();
     read_depth();
@@ -1614,6 +1619,25 @@ module festoon_rse_tb;
     write_expect(ADDR_CTRL, CTRL_START | CTRL_MEM_LOADED, 4'hC, RESP_SLVERR, "partial CTRL write");
     reg_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a partial write");
 
+    // every partial strobe, local and core
+    wrong = 0;
+    first_wrong = "";
+    for (int strobe = 0; strobe < 15; strobe++)
+      for (int index = 0; index < 2; index++) begin
+        axi_write(index == 0 ? ADDR_IRQ_ENABLE : ADDR_SCAN_CFG, 32'h0000_A55A, 4'(strobe), write_response, aborted);
+        if (aborted || write_response != RESP_SLVERR) begin
+          if (wrong == 0)
+            first_wrong = $sformatf("%03h strobe %h answered %02b", index == 0 ? ADDR_IRQ_ENABLE : ADDR_SCAN_CFG,
+                                    4'(strobe), write_response);
+          wrong++;
+        end
+      end
+    if (wrong != 0)
+      fail($sformatf("%0d of 30 partial writes to IRQ_ENABLE and SCAN_CFG missed SLVERR, first %s", wrong,
+                     first_wrong));
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0000_0005, 32'hFFFF_FFFF, "IRQ_ENABLE after partial writes");
+    reg_expect(ADDR_SCAN_CFG, 32'h0000_5AA5, 32'hFFFF_FFFF, "SCAN_CFG after partial writes");
+
     set_phase("unmapped addresses");
     unmapped[0] = 12'h00C;
     unmapped[1] = 12'h030;
@@ -1627,6 +1651,21 @@ module festoon_rse_tb;
       read_expect_response(unmapped[index], RESP_DECERR, "unmapped read");
       write_expect(unmapped[index], 32'hFFFF_FFFF, 4'hF, RESP_DECERR, "unmapped write");
     end
+
+    // DECERR is decided before the strobes
+    wrong = 0;
+    first_wrong = "";
+    for (int index = 0; index < 8; index++)
+      for (int strobe = 0; strobe < 15; strobe++) begin
+        axi_write(unmapped[index], 32'h1234_5678, 4'(strobe), write_response, aborted);
+        if (aborted || write_response != RESP_DECERR) begin
+          if (wrong == 0)
+            first_wrong = $sformatf("%03h strobe %h answered %02b", unmapped[index], 4'(strobe), write_response);
+          wrong++;
+        end
+      end
+    if (wrong != 0)
+      fail($sformatf("%0d of 120 unmapped writes with partial strobes missed DECERR, first %s", wrong, first_wrong));
     reg_expect(ADDR_IRQ_ENABLE, 32'h0000_0005, 32'hFFFF_FFFF, "IRQ_ENABLE after unmapped writes");
     reg_expect(ADDR_GAIN, gain_pattern(0), 32'hFFFF_FFFF, "GAIN[0] after unmapped writes");
     reg_expect(ADDR_GAIN + 12'hFC, gain_pattern(63), 32'hFFFF_FFFF, "GAIN[63] after unmapped writes");
@@ -2252,6 +2291,292 @@ module festoon_rse_tb;
     finish_scan();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Configuration resets across writes
+  // --------------------------------------------------------------------------
+
+  logic [31:0] list_image [0:511];
+  logic [31:0] gain_image [0:63];
+  logic [31:0] register_image [0:15];
+
+  function automatic logic [31:0] image_word(logic [11:0] address);
+    if (address >= ADDR_LIST)
+      return list_image[9'((address - ADDR_LIST) >> 2)];
+    if (address >= ADDR_COEF)
+      return coef_image[8'((address - ADDR_COEF) >> 2)];
+    if (address >= ADDR_GAIN)
+      return gain_image[6'((address - ADDR_GAIN) >> 2)];
+    return register_image[address[5:2]];
+  endfunction
+
+  function automatic void set_image(logic [11:0] address, logic [31:0] value);
+    if (address >= ADDR_LIST)
+      list_image[9'((address - ADDR_LIST) >> 2)] = value;
+    else if (address >= ADDR_COEF)
+      coef_image[8'((address - ADDR_COEF) >> 2)] = value;
+    else if (address >= ADDR_GAIN)
+      gain_image[6'((address - ADDR_GAIN) >> 2)] = value;
+    else
+      register_image[address[5:2]] = value;
+    if (address == ADDR_CTRL)
+      register_image[ADDR_STATUS[5:2]][4] = value[3];
+  endfunction
+
+  // The value read back once data has been written over old
+  function automatic logic [31:0] written_value(logic [11:0] address, logic [31:0] old, logic [31:0] data);
+    if (address >= ADDR_LIST)
+      return address[2] ? {16'h0000, data[15:0]} : data;
+    if (address >= ADDR_COEF)
+      return data;
+    if (address >= ADDR_GAIN)
+      return {16'h0000, data[15:0]};
+    case (address)
+      ADDR_CTRL:     return data & (CTRL_CONTINUOUS | CTRL_MEM_LOADED);
+      ADDR_MODE:     return {31'd0, data[0]};
+      ADDR_SCAN_CFG: return {16'h0000, data[15:0]};
+      ADDR_STATUS:   return old & ~(data & STATUS_START_ERROR);
+      default:       return old;
+    endcase
+  endfunction
+
+  // Data that changes every field of a register, or a memory word to a value other than 0
+  function automatic logic [31:0] write_data(logic [11:0] address, logic [31:0] old);
+    logic [31:0] data;
+    data = next_random();
+    case (address)
+      ADDR_CTRL:     return old ^ (CTRL_CONTINUOUS | CTRL_MEM_LOADED);
+      ADDR_MODE:     return {data[31:1], ~old[0]};
+      ADDR_SCAN_CFG: return {data[31:16], ~old[15:0]};
+      ADDR_STATUS:   return STATUS_START_ERROR;
+      default: begin
+        while (written_value(address, old, data) == old || written_value(address, old, data) == '0)
+          data = next_random();
+        return data;
+      end
+    endcase
+  endfunction
+
+  // Words and registers that a cut write must leave alone: the other word of the same macro
+  // row and a word of a neighbouring row, or two other core registers
+  function automatic int bystander_count(logic [11:0] target);
+    if (target >= ADDR_GAIN && target < ADDR_COEF)
+      return 1;
+    return 2;
+  endfunction
+
+  function automatic logic [11:0] bystander(logic [11:0] target, int index);
+    if (target >= ADDR_LIST)
+      return index == 0 ? target ^ 12'h004 : target ^ 12'h008;
+    if (target >= ADDR_COEF)
+      return index == 0 ? target ^ 12'h004 : target ^ 12'h010;
+    if (target >= ADDR_GAIN)
+      return target ^ 12'h004;
+    case (target)
+      ADDR_CTRL:     return index == 0 ? ADDR_STATUS : ADDR_SCAN_CFG;
+      ADDR_MODE:     return index == 0 ? ADDR_STATUS : ADDR_CTRL;
+      ADDR_SCAN_CFG: return index == 0 ? ADDR_CTRL : ADDR_MODE;
+      default:       return index == 0 ? ADDR_CTRL : ADDR_SCAN_CFG;
+    endcase
+  endfunction
+
+  // The reset is kept 0.2 ns or more off every clk_w and clk_cfg edge, so that it never falls in
+  // the same time step as a clock edge.
+  function automatic real cut_delay(int step, real step_ns);
+    real delay;
+    real phase;
+    delay = 0.5 + step_ns * real'(step);
+    phase = delay - (period_w_ns / 2.0) * $floor(delay / (period_w_ns / 2.0));
+    if (phase < 0.2 || phase > period_w_ns / 2.0 - 0.2)
+      delay += 0.4;
+    return delay;
+  endfunction
+
+  task automatic fill_windows();
+    set_phase("fill the memory windows");
+    for (int word = 0; word < 512; word++) begin
+      list_image[word] = next_random();
+      reg_write(ADDR_LIST + 12'(word * 4), list_image[word]);
+      if (word % 2 == 1)
+        list_image[word][31:16] = 16'h0000;
+    end
+    for (int word = 0; word < 256; word++) begin
+      coef_image[word] = next_random();
+      coef_known[word] = 1'b1;
+      reg_write(ADDR_COEF + 12'(word * 4), coef_image[word]);
+    end
+    for (int code = 0; code < 64; code++) begin
+      gain_image[code] = {16'h0000, 16'(next_random())};
+      reg_write(ADDR_GAIN + 12'(code * 4), gain_image[code]);
+    end
+    for (int index = 0; index < 16; index++)
+      register_image[index] = '0;
+    register_image[ADDR_STATUS[5:2]] = STATUS_IDLE;
+    set_image(ADDR_CTRL, CTRL_MEM_LOADED);
+    set_image(ADDR_SCAN_CFG, 32'h0000_3C96);
+    reg_write(ADDR_CTRL, CTRL_MEM_LOADED);
+    reg_write(ADDR_SCAN_CFG, 32'h0000_3C96);
+  endtask
+
+  task automatic check_windows();
+    logic [11:0] address;
+    set_phase("memory windows after the sweeps");
+    for (int word = 0; word < 832; word++) begin
+      address = word < 512 ? ADDR_LIST + 12'(word * 4) : word < 768 ? ADDR_COEF + 12'((word - 512) * 4)
+                                                                    : ADDR_GAIN + 12'((word - 768) * 4);
+      reg_expect(address, image_word(address), 32'hFFFF_FFFF, $sformatf("%03h after the sweeps", address));
+    end
+  endtask
+
+  // A minimum-length configuration reset lands at a later point of a write in each round, from
+  // before the address handshake to after the response. The write goes to each of two targets
+  // in turn, and the read-back of the target is the first access after the release. A word
+  // found wrong is rewritten with fresh data, so that one fault is not hidden by the next.
+  task automatic cut_write_sweep(input string name, input logic [11:0] first_target,
+                                 input logic [11:0] second_target, input real step_ns);
+    logic [11:0] target;
+    logic [11:0] other;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          aborted;
+    bit          taken;
+    bit          wrong;
+    int          handshakes;
+    real         started;
+    real         delay;
+    int          steps;
+    int          unaccepted;
+    int          kept_old;
+    int          took_new;
+    int          answered;
+    string       where;
+
+    where = $sformatf("%s writes in %s", name, narrowband ? "N" : "W");
+    set_phase($sformatf("configuration reset across %s", where));
+    reg_write(ADDR_IRQ_ENABLE, IRQ_ALL);
+
+    // a write of the value held sets the length
+    started = $realtime;
+    reg_write(first_target, first_target == ADDR_STATUS ? 32'h0 : image_word(first_target));
+    steps = int'(($realtime - started + 2.0 * period_w_ns) / step_ns);
+    if (first_target != second_target)
+      steps *= 2;
+
+    unaccepted = 0;
+    kept_old = 0;
+    took_new = 0;
+    answered = 0;
+    for (int step = 0; step < steps; step++) begin
+      target = step % 2 == 0 ? first_target : second_target;
+      if (target == ADDR_STATUS) begin
+        reg_write(ADDR_CTRL, CTRL_START);
+        set_image(ADDR_CTRL, 32'h0);
+        register_image[ADDR_STATUS[5:2]] |= STATUS_START_ERROR;
+      end
+      old_value = image_word(target);
+      data = write_data(target, old_value);
+      new_value = written_value(target, old_value, data);
+      handshakes = write_handshakes;
+      delay = cut_delay(first_target != second_target ? step / 2 : step, step_ns);
+      launch_reset(1'b0, 1'b1, RESET_MIN_NS, 0, 1'b1, delay);
+      axi_write(target, data, 4'hF, response, aborted);
+      wait_reset();
+      taken = write_handshakes != handshakes;
+
+      // first access after the release
+      reg_read(target, value);
+      wrong = 1'b0;
+      if (!aborted) begin
+        answered++;
+        if (response != RESP_OKAY || value != new_value) begin
+          fail($sformatf("%03h write answered %02b before a reset %0.1f ns in, reads %08h (new %08h)", target,
+                         response, delay, value, new_value));
+          wrong = 1'b1;
+        end
+      end else if (!taken) begin
+        unaccepted++;
+        if (value != old_value) begin
+          fail($sformatf("%03h write cut before its address handshake (%0.1f ns in) reads %08h (old %08h)",
+                         target, delay, value, old_value));
+          wrong = 1'b1;
+        end
+      end else if (value == old_value) begin
+        kept_old++;
+      end else if (value == new_value) begin
+        took_new++;
+      end else begin
+        fail($sformatf("%03h reads %08h after a reset %0.1f ns into its write (old %08h, new %08h)", target, value,
+                       delay, old_value, new_value));
+        wrong = 1'b1;
+      end
+      set_image(target, value);
+
+      // A MODE write that took effect switches the clock at once, as the engine is idle.
+      if (target == ADDR_MODE) begin
+        wait_status(STATUS_ACTIVE_MODE | STATUS_SWITCH_PENDING, value[0] ? STATUS_ACTIVE_MODE : 32'h0, 20_000.0,
+                    "clock switch after a cut MODE write");
+        narrowband = value[0];
+        sample_spacing = value[0] ? 8 : 4;
+        register_image[ADDR_STATUS[5:2]][2] = value[0];
+      end
+
+      if (wrong && target >= ADDR_GAIN) begin
+        data = write_data(target, value);
+        reg_write(target, data);
+        set_image(target, written_value(target, value, data));
+      end
+
+      for (int index = 0; index < bystander_count(target); index++) begin
+        other = bystander(target, index);
+        reg_read(other, value);
+        if (value != image_word(other)) begin
+          fail($sformatf("%03h reads %08h after a reset %0.1f ns into the write to %03h (was %08h)", other, value,
+                         delay, target, image_word(other)));
+          if (other < ADDR_GAIN)
+            set_image(other, value);
+          else
+            reg_write(other, image_word(other));
+        end
+      end
+    end
+
+    $display("NOTE %s: %0d resets %0.1f to %0.1f ns after the write was presented, ", where, steps,
+             cut_delay(0, step_ns), delay, "%0d before the address handshake, %0d with the write open ", unaccepted,
+             kept_old + took_new, "(%0d kept the old value, %0d took the new one), %0d after the response", kept_old,
+             took_new, answered);
+    if (unaccepted == 0 || kept_old == 0 || took_new == 0 || answered == 0)
+      fail($sformatf("the configuration reset sweep over %s did not span the write", where));
+
+    // The resets clear IRQ_ENABLE and leave every core register, MEM_LOADED included.
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after the configuration resets");
+    for (int index = 4; index < 8; index++)
+      reg_expect(12'(index * 4), register_image[index], 32'hFFFF_FFFF,
+                 $sformatf("%03h after the sweep over %s", 12'(index * 4), where));
+  endtask
+
+  task automatic test_reset_writes();
+    fill_windows();
+    cut_write_sweep("LIST", ADDR_LIST + 12'h128, ADDR_LIST + 12'h12C, period_w_ns / 3.0);
+    cut_write_sweep("COEF", ADDR_COEF + 12'h0D4, ADDR_COEF + 12'h0D8, period_w_ns / 3.0);
+    cut_write_sweep("GAIN", ADDR_GAIN + 12'h054, ADDR_GAIN + 12'h0A8, period_w_ns / 3.0);
+    cut_write_sweep("CTRL", ADDR_CTRL, ADDR_CTRL, period_w_ns / 2.0);
+    cut_write_sweep("SCAN_CFG", ADDR_SCAN_CFG, ADDR_SCAN_CFG, period_w_ns / 2.0);
+    cut_write_sweep("STATUS", ADDR_STATUS, ADDR_STATUS, period_w_ns / 2.0);
+    cut_write_sweep("MODE", ADDR_MODE, ADDR_MODE, period_w_ns / 2.0);
+
+    // N
+    reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    if (!narrowband)
+      switch_mode(1'b1);
+    set_image(ADDR_MODE, 32'h1);
+    register_image[ADDR_STATUS[5:2]][2] = 1'b1;
+    cut_write_sweep("LIST", ADDR_LIST + 12'h350, ADDR_LIST + 12'h354, N_PERIOD_NS / 3.0);
+    switch_mode(1'b0);
+    check_windows();
+  endtask
+
   task automatic test_two_cases(string first, string second);
     run_case(first, 1'b0);
     run_case(second, 1'b0);
@@ -2309,6 +2634,7 @@ module festoon_rse_tb;
       "registers":     selected_run = 12;
       "reset_random":  selected_run = 13;
       "reset_sweep":   selected_run = 14;
+      "reset_writes":  selected_run = 15;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_bench();
@@ -2398,6 +2724,12 @@ module festoon_rse_tb;
   initial begin : run_reset_sweep
     wait (selected_run == 14);
     test_reset_sweep();
+    finish_bench();
+  end
+
+  initial begin : run_reset_writes
+    wait (selected_run == 15);
+    test_reset_writes();
     finish_bench();
   end
 

@@ -696,6 +696,9 @@ Aspect                1.700:1, long side south
 Utilization           51.89%
 ====================  ==========================
 
+Each RTL change after the freeze (section 13) moves the utilization on this outline, to 52.50% after the channelizer
+change and 52.56% after the bridge change. The floorplan check holds it within 1 point of 52%.
+
 8.2 Macro placement
 -------------------
 

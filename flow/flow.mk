@@ -29,7 +29,7 @@ FINAL_GDS   = $(FLOW_BUILD)/final.gds
 FLOW_LAYOUT = flow/layout.mk constraints/festoon_rse_w.sdc $(FLOW_COMMON)
 
 .PHONY: synth scan floorplan pins pdn placed cts repair grt route eco final gds timing check-floorplan \
-        picture pin-order power-sources rc-fit area-classes decap-report flow-clean
+        picture routed-picture pin-order power-sources rc-fit area-classes decap-report flow-clean
 
 # ============================================================================
 # Content stamps
@@ -182,6 +182,11 @@ picture: $(PLACED_ODB)
 	  $(PLACED_ODB) $(FLOW_BUILD)/reports/placed.json
 	$(if $(PYTHON_EXE),,$(error PYTHON_EXE names no Python with the klayout module))$(PYTHON_EXE) scripts/layout_picture.py render $(FLOW_BUILD)/reports/placed.json runs/placed.png
 	$(PYTHON_EXE) scripts/layout_picture.py render $(FLOW_BUILD)/reports/placed.json runs/placed_stack.png stack
+
+# The final GDS in the kit's layer colours
+routed-picture: $(FLOW_BUILD)/final.gds
+	$(if $(PYTHON_EXE),,$(error PYTHON_EXE names no Python with the klayout module))$(PYTHON_EXE) scripts/layout_picture.py routed \
+	  $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp runs/routed.png
 
 # The IR drop feed points follow the TopMetal1 straps of the power grid
 power-sources: $(FLOW_BUILD)/5_pdn.odb

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# layout_picture.py : picture of a placed database
+# layout_picture.py : pictures of a placed database and a final GDS
 # ----------------------------------------------------------------------------
 
 import json
@@ -170,13 +170,46 @@ def render(json_path, png_path, window=None):
                         ("Source", picture["source"])])
 
 
+# ============================================================================
+# Routed GDS, with the kit's layer colours
+# ============================================================================
+
+def routed(gds_path, lyp_path, png_path):
+    import klayout.db as kdb
+    import klayout.lay as klay
+
+    view = klay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.load_layout(gds_path, True)
+    view.load_layer_props(lyp_path)
+    view.max_hier()
+    layout = view.active_cellview().layout()
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise SystemExit(f"{gds_path}: {len(tops)} top cells, expected one")
+    box = tops[0].dbbox()
+    margin = box.width() * 0.01
+    target = kdb.DBox(box.left - margin, box.bottom - margin, box.right + margin, box.top + margin)
+    height = round(WIDTH_PX * target.height() / target.width())
+    view.save_image_with_options(png_path, WIDTH_PX, height, 0, 1, 0, target, False)
+    png_text(png_path, [("Software", "scripts/layout_picture.py"), ("Source", gds_path)])
+
+
 def main(argv):
-    if len(argv) not in (4, 5) or argv[1] not in ("dump", "render") or (len(argv) == 5 and argv[4] != "stack"):
-        raise SystemExit("usage: layout_picture.py dump PLACED.odb OUT.json | render IN.json OUT.png [stack]")
-    if argv[1] == "dump":
+    usage = ("usage: layout_picture.py dump PLACED.odb OUT.json | render IN.json OUT.png [stack]"
+             " | routed FINAL.gds LAYERS.lyp OUT.png")
+    if len(argv) < 2 or argv[1] not in ("dump", "render", "routed"):
+        raise SystemExit(usage)
+    if argv[1] == "dump" and len(argv) == 4:
         dump(argv[2], argv[3])
-    else:
+    elif argv[1] == "render" and (len(argv) == 4 or (len(argv) == 5 and argv[4] == "stack")):
         render(argv[2], argv[3], argv[4] if len(argv) == 5 else None)
+    elif argv[1] == "routed" and len(argv) == 5:
+        routed(argv[2], argv[3], argv[4])
+    else:
+        raise SystemExit(usage)
     return 0
 
 

@@ -465,7 +465,10 @@ set of constraints and each model and 37 to 45 s for each flat timing.
 7 Sign-off Status
 =================
 
-The block is signed off at commit 6ad5f00. The figures of this document come from its sign-off run, r26, which gave
-SIGNOFF PASS with an empty pending list and in which every own check of the project passed. One assumption remains for
+The block is signed off at commit 0498f9c (release 1.4). Its sign-off run, r35, gave SIGNOFF PASS with an empty pending
+list, every own check of the project passed, and ``make views`` wrote 25 views whose 34 read-back checks passed. The
+figures of this document come from run r26 (release 1.1) where it names that run, and they were not all measured again
+on r35. On r35 the clk_core insertion at the slow corner is 2.498 ns in w and 2.507 ns in n, and the static drop is 1.13
+mV on VDD and 0.93 mV on VSS at 54.7 mW. One assumption remains for
 the chip to keep: the TopMetal2 grid of section 3.2. The IR drop figures hold for it and for any grid that feeds the block
 at least as well.

@@ -568,16 +568,16 @@ Leaf tree with gate      0.80         0.72              0.75              0.30  
 Total                    2.55         2.77              2.66              1.37              1.39
 =======================  ===========  ================  ================  ================  ================
 
-The mux chain is the port's drive and four cells, and the kit has one size of clock gate, so it cannot reach the 0.50
-ns planned. The table is the plan, with the mean leaf. On the routed and extracted block of run r33 the latest sink
-arrives at 2.455 ns and the skew is 0.382 ns at the slow corner. The total leaves 0.04 ns below the 2.7 ns target at the
-slow corner, and every 100 um that the clock pins
-stand east of the core centre adds about 0.07 ns to the trunk. The skew target is 0.6 ns in each functional mode, and
-each SRAM is held within 0.3 ns of its capture registers. The clk_cfg tree is delayed at its root by a chain of
-``sg13g2_buf_2`` to clk_core's mean arrival within 0.3 ns, because the two are timed synchronously in w and the
-crossing paths would otherwise need hold buffers. The merge ``sg13g2_or2_1`` stands 18 rows (68 um) below the gates.
-Their output wires, about 12 fF each, slow its input edge to about 0.1 ns at the slow corner, and the kit's tables then
-put its rise and fall delays 38 ps apart against the 50 ps allowed (40 ps measured in run r26). On a sharp edge they are 52 to 56 ps apart.
+The mux chain is the port's drive and four cells, and the kit has one size of clock gate, so it cannot reach the 0.50 ns
+planned. The table is the plan, with the mean leaf. On the routed and extracted block of run r35 the latest sink arrives
+at 2.498 ns (w) and 2.507 ns (n) and the skew is 0.411 ns at the slow corner. The total leaves 0.04 ns below the 2.7 ns
+target at the slow corner, and every 100 um that the clock pins stand east of the core centre adds about 0.07 ns to the
+trunk. The skew target is 0.6 ns in each functional mode, and each SRAM is held within 0.3 ns of its capture registers.
+The clk_cfg tree is delayed at its root by a chain of ``sg13g2_buf_2`` to clk_core's mean arrival within 0.3 ns, because
+the two are timed synchronously in w and the crossing paths would otherwise need hold buffers. The merge
+``sg13g2_or2_1`` stands 18 rows (68 um) below the gates. Their output wires, about 12 fF each, slow its input edge to
+about 0.1 ns at the slow corner, and the kit's tables then put its rise and fall delays 38 ps apart against the 50 ps
+allowed (40 ps measured in run r26). On a sharp edge they are 52 to 56 ps apart.
 
 6.5 Clock domain crossings
 --------------------------

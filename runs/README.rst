@@ -7,8 +7,8 @@ mode w with 5% derates and the specification's uncertainty. Up to r04 they come 
 placement with ideal clocks. r05 is read with placement parasitics after the tree, r06, r07, r10, r13, r15 and r16 at
 global route (r13 to r16 with ideal clocks), r12 after repair, and r08 and r09 by the whole ``signoff run`` with
 extracted parasitics, where hold is the worst over the three modes and the slow, typical and fast corners. r17 is read
-by ``signoff run --only slack,electrical,clocks``, r18, r20, r23 to r27, r29, r30 and r33 by the whole run (the same through
-``make signoff`` but r18, and r20, r24 to r27, r29, r30 and r33 from an empty build), r32b by the structure, antenna,
+by ``signoff run --only slack,electrical,clocks``, r18, r20, r23 to r27, r29, r30 and r33 to r35 by the whole run (the same through
+``make signoff`` but r18, and r20, r24 to r27, r29, r30 and r33 to r35 from an empty build), r32b by the structure, antenna,
 parasitics, electrical, slack and clock checks, r19 by the slack, electrical, clock, equivalence and gate-simulation checks, and r22
 by the whole run stopped during DRC. r22 reused r20's stages up to the detailed route. r10 and r12 were built on the placement of r09. Area is the standard-cell area (scan flops, ties and clock
 gates included; the nine macros add 533,224 um2), at the floorplan up to r04 and placed from r08 on.
@@ -54,6 +54,8 @@ r29e    ECO routes changed nets      ECO (stopped)    n/a        n/a       n/a  
 r32     equal-depth tree, touch-up   ECO (stopped)    n/a        n/a       n/a            0         n/a        n/a
 r32b    r32 without touch-up         sign-off (part)  +0.357     0         +0.055         0         not run    n/a
 r33     release 1.3                  sign-off         +0.257     0         +0.053         0         0          967,015
+r34     bridge resets, DECERR order  sign-off         +0.061     0         +0.040         0         0          969,472
+r35     release 1.4                  sign-off         +0.061     0         +0.040         0         0          969,472
 ======  ===========================  ===============  =========  ========  =============  ========  =========  ============
 
 Each run's record:
@@ -87,7 +89,10 @@ Each run's record:
 - ``r32_r33_release.rst``: the equal-depth tree (r32, r32b), the ECO that routes only its changed nets (r29e), the
   touch-up's clock step on the ECO's own wires, the spare tie net's split extraction, the spare clock enable, and
   release 1.3's run r33 (skew 0.382 ns).
+- ``r34_r35_release.rst``: the register port's DECERR order and the bridge's reset crossings, the tests that fail
+  before the mend, r34 (floorplan check and proofs failed) and release 1.4's run r35.
 
-Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r33 is ``routed.png``, the placed
-block of r26 and its SRAM stack are ``placed.png`` and ``placed_stack.png`` (``make picture``), and the figures that
-the sign-off's record check holds later runs to are in ``signoff.csv`` (written by ``signoff run --record``).
+Short report excerpts are in ``excerpts/``, the layout picture of the final GDS of r35 is ``routed.png`` (``make
+routed-picture``), the placed block of r26 and its SRAM stack are ``placed.png`` and ``placed_stack.png`` (``make
+picture``), and the figures that the sign-off's record check holds later runs to are in ``signoff.csv`` (written by
+``signoff run --record``).

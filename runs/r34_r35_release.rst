@@ -14,20 +14,20 @@ DECERR order. A write to an unmapped address with partial strobes (0x00C, 0x030,
 ``cfg_wstrb`` 4'h3) answered SLVERR, where the Interface Specification, section 5.1, checks DECERR first.
 ``config_regs`` tested the strobes in its execute state before the address decode.
 
-A word cleared by a configuration reset. A write to a channel-list word with ``rst_cfg_n`` asserted about 80 ns after its
-address handshake left word 0 of the entry at 0, also when word 1 was written. The scheduler registers the macro's enable,
-write and address at the list grant, but its data and mask came from the bridge's copy through logic, and the copy was
-cleared asynchronously by the configuration reset through the clk_core ``reset_sync``. At the macro's edge it wrote data 0
-under the word-0 mask into the registered entry, while MEM_LOADED stayed 1. The same cause reached every target of the
-copy (coefficient macros, gain table and its clock-gate enables, CTRL, MODE, SCAN_CFG, STATUS): each is reset by the core
-reset only and took the copy through logic, so a configuration reset that asserted in a macro's setup and hold window, a
-flop's or a clock gate's latch window could leave a half-taken write.
+A word cleared by a configuration reset. A write to a channel-list word with ``rst_cfg_n`` asserted about 80 ns after
+its address handshake left word 0 of the entry at 0, also when word 1 was written. The scheduler registers the macro's
+enable, write and address at the list grant, but its data and mask came from the bridge's copy through logic, and the
+copy was cleared asynchronously by the configuration reset through the clk_core ``reset_sync``. At the macro's edge it
+wrote data 0 under the word-0 mask into the registered entry, while MEM_LOADED stayed 1. The same cause reached every
+target of the copy (coefficient macros, gain table and its clock-gate enables, CTRL, MODE, SCAN_CFG, STATUS): each is
+reset by the core reset only and took the copy through logic, so a configuration reset that asserted in a macro's setup
+and hold window, a flop's or a clock gate's latch window could leave a half-taken write.
 
-Core reset on the configuration side. The event and acknowledge toggles of the configuration side and the flops that
-had seen them were cleared by the core reset, while ``event_set``, ``open``, ``req_done``, ``req_error`` and
-``req_rdata``, reset by ``rst_cfg_n`` alone, compared the pairs at every clk_cfg edge. Where the two flops of a pair clear
-at different instants, a clk_cfg edge between them raises an event that did not happen, or ends an open core access
-with OKAY and read data that the core reset is clearing, since the core-in-reset guard was registered one edge late.
+Core reset on the configuration side. The event and acknowledge toggles of the configuration side and the flops that had
+seen them were cleared by the core reset, while ``event_set``, ``open``, ``req_done``, ``req_error`` and ``req_rdata``,
+reset by ``rst_cfg_n`` alone, compared the pairs at every clk_cfg edge. Where the two flops of a pair clear at different
+instants, a clk_cfg edge between them raises an event that did not happen, or ends an open core access with OKAY and
+read data that the core reset is clearing, since the core-in-reset guard was registered one edge late.
 
 2. Mend
 =======
@@ -80,10 +80,10 @@ the block (``scripts/reset_skew/README.rst``). With every lag at 0 the bridge be
     core reset 0.056 ns before a clk_cfg edge, one MODE_SWITCHED: cfg_irq is 1 / IRQ_STATUS reads 00000010 after the core reset
     read 018 holding 00000305, core reset 0.266 ns before clk_cfg edge 5: OKAY with read data 00000000, the core held 00000305
 
-``make reset-skew-bad`` applies ``tb/reset_skew/pre_mend.patch`` to a copy of the RTL and passes only when every scenario
-fails there. The sign-off's function checks on the tests and the mended RTL: bench 18 of 18, coverage 99.8% of lines
-and 99.6% of branches, mutants 30 of 30 and 19 of 20. The two bridge mutants that survived before are no longer drawn,
-so their proofs were removed, and the one survivor left, the frame rule, is proved by ``make proofs``.
+``make reset-skew-bad`` applies ``tb/reset_skew/pre_mend.patch`` to a copy of the RTL and passes only when every
+scenario fails there. The sign-off's function checks on the tests and the mended RTL: bench 18 of 18, coverage 99.8% of
+lines and 99.6% of branches, mutants 30 of 30 and 19 of 20. The two bridge mutants that survived before are no longer
+drawn, so their proofs were removed, and the one survivor left, the frame rule, is proved by ``make proofs``.
 
 4. Runs r34 and r35
 ===================
@@ -100,11 +100,11 @@ r34 gave SIGNOFF PASS with 29 checks, and two own checks failed:
     FAIL utilization 52.56% is not 52.0% +- 0.5
     proofs: cannot write config_bridge_ack_seen.sv
 
-The floorplan check held the utilization at the floorplan to 52% within 0.5 points. The outline is fixed at the RTL freeze
-(51.89%), the channelizer change had brought it to 52.50%, and the mend's 10 flops and their logic to 52.56%. The check
-now allows 1 point (commit 0498f9c, specification, section 8.1). The tolerance is read by the check alone, and no stage
-uses it. The proofs of commit e31ae5b still edited the bridge's old text for two mutants that the mended RTL no longer
-has. The mutant check of e31ae5b draws neither of them, so their proofs were removed in commit e1acb74.
+The floorplan check held the utilization at the floorplan to 52% within 0.5 points. The outline is fixed at the RTL
+freeze (51.89%), the channelizer change had brought it to 52.50%, and the mend's 10 flops and their logic to 52.56%. The
+check now allows 1 point (commit 0498f9c, specification, section 8.1). The tolerance is read by the check alone, and no
+stage uses it. The proofs of commit e31ae5b still edited the bridge's old text for two mutants that the mended RTL no
+longer has. The mutant check of e31ae5b draws neither of them, so their proofs were removed in commit e1acb74.
 
 r35 is the release run. Of the stage inputs it changes only flow/config.mk, by the floorplan check's tolerance, and its
 other changes are tests, the proofs and documents. Its synthesized netlist, placement, routed via count and final
@@ -152,9 +152,9 @@ Cells placed and routed, without fill  55,050                      55,231
 IR drop, VDD / VSS (mV)                1.07 / 1.33                 1.13 / 0.93
 =====================================  ==========================  ==========================
 
-The clock check measures the slow and fast corners only. The power split is the sign-off's, at the typical corner in mode
-w (``excerpts/power_groups_r35.txt``). In r35 the decap is 14,199 ``decap_4`` and 39,634 ``decap_8`` cells, 1,660 pF
-at the typical corner, and 217 antenna diodes (r33: 197). No antenna split was needed.
+The clock check measures the slow and fast corners only. The power split is the sign-off's, at the typical corner in
+mode w (``excerpts/power_groups_r35.txt``). In r35 the decap is 14,199 ``decap_4`` and 39,634 ``decap_8`` cells, 1,660
+pF at the typical corner, and 217 antenna diodes (r33: 197). No antenna split was needed.
 
 The worst paths per mode are these (``scripts/run_figures.py``):
 
@@ -172,18 +172,26 @@ shift  hold    scan_clk    0.053   1       0.077       0.002       0.779        
 Setup is read at the slow corner and hold at the fast one. The w and n setup path runs from
 ``u_power_unit/square_step[3]$_DFF_PN0_`` to ``u_power_unit/power_raw[31]$_SDFF_PN0_/D`` through the power unit's
 squaring, and its launch clock arrives 144 ps after its capture clock. In r33 the worst path was a channelizer path
-(+0.257 ns). The RTL of both units is unchanged, so the 0.196 ns lost are the new synthesis and placement's, and the
-squaring path was not read further. The w and n hold path runs from ``u_channelizer/sample[22]$_DFF_P_`` to history SRAM
-0's ``A_DIN[22]``. The shift setup path is the ``rst_core_n`` port's path delay to ``u_clock_mux/enable_n_sync``, and the
-shift hold path runs from the ``dfe_valid`` port to ``u_dfe_input/s_valid``.
+(+0.257 ns). The RTL of both units is unchanged, so the 0.196 ns lost come with the new synthesis and placement. On this
+path 1.43 ns pass in the fanout buffers of ``square_step[3]``, and the last of them, ``fanout21401`` (``sg13g2_buf_1``),
+drives 141.6 fF at 8 loads with a 0.888 ns slew and takes 0.735 ns of it:
+
+::
+
+    8  141.6245    0.8879    0.7354    3.9530 ^ fanout21401/X (sg13g2_buf_1)
+
+A larger buffer there would give back about 0.5 ns. No flow setting was changed for it, since the slack is positive, and
+the repair's choice of that buffer was not traced. The w and n hold path runs from ``u_channelizer/sample[22]$_DFF_P_``
+to history SRAM 0's ``A_DIN[22]``. The shift setup path is the ``rst_core_n`` port's path delay to
+``u_clock_mux/enable_n_sync``, and the shift hold path runs from the ``dfe_valid`` port to ``u_dfe_input/s_valid``.
 
 6. Not run or open
 ==================
 
 * No simulation models a synchronizer that resolves late, so the priority of each side's flag at a tie (design review
   B4) rests on reading the RTL. The reset-skew simulation skews only the bridge's flops, with an assumed lag range.
-* The setup margin in w at the slow corner fell from +0.257 ns to +0.061 ns with the new placement. Its cause was not
-  separated from the synthesis and placement noise of the RTL change.
+* The setup margin in w at the slow corner fell from +0.257 ns to +0.061 ns with the new placement, on a path whose
+  high-fanout select ends in an ``sg13g2_buf_1`` that takes 0.735 ns. Why the repair left that buffer was not traced.
 * The whole-block route of the ECO stays, and the clock nets are routed again in it, as in r33.
 * r34's own checks other than the floorplan check and the proofs passed, and its views were not written. r35 repeats
   every check.

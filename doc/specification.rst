@@ -1032,6 +1032,8 @@ Sorter rate                                 one map entry per cycle             
 Sustained throughput                        4 cycles per sample in w, 8 in n            testbench, ``w_cycles_per_sample``,
                                                                                         ``n_cycles_per_sample``
 Control outputs after reset                 never unknown                               four-state simulation
+Register port across resets                 Interface Specification, section 8          testbench reset runs, reset-skew
+                                                                                        simulation
 Scan                                        8 chains, all flops but the eight on clk_w  scan shift simulation, floorplan
                                             and clk_n                                   check
 Outline and utilization                     1.7:1, long side south, 52%                 floorplan check
